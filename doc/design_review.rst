@@ -1,0 +1,139 @@
+Design review
+=============
+
+The plan was reviewed before design work by reading it against the
+requirements and working concrete cases through it: frame sizes against the
+bin numbering, timing budgets against the slow-corner Liberty, reset and clock
+gating against the pipeline, and the flow control against the writer. Every
+fault below was shown by a failing case, and the plan was changed before the
+RTL was written. A second reading of the plan added P1 and P2. Severity S is
+serious and M minor.
+
+The "covered by" column names the testbench run (``+test=NAME`` in
+``design.json``) or the flow run that shows the case. Its status is kept in
+the README's table of results.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 4 30 30 20
+
+   * - Id
+     - Sev
+     - Failing case
+     - Fix
+     - Covered by
+   * - R1
+     - S
+     - A power-of-two row width cannot number a 1080 x 2400 frame. With 17
+       global bins per row and 323 bins in this pipeline, the last bin would
+       need index 600.
+     - BUILD_BEGIN carries W, the local bins per row (1 to 32). The raster
+       steps row and column with counters. The tester divides by W with a
+       reciprocal multiply whose constant is formed during CLEAR, and
+       ``plan.rst`` proves it exact for every index below 512 and every W.
+     - ``geometry`` (W = 9 and 342 bins in both phases, W = 1, W = 32, culls
+       checked in every bin that receives pairs, and a model sweep of the
+       division over all 512 x 32 cases); the tester's RTL assertion on
+       every tested pair.
+   * - R2
+     - S
+     - Units clocked only in their own pass never see a clock edge during
+       reset, so their valid, pointer and credit flops keep power-up or scan
+       values. A stale insert valid writes a bank after the clear, and a
+       stale tester valid pushes an extra verdict.
+     - The synchronized reset forces every clock gate on. The minimum reset
+       of 4 cycles covers the synchronizer, the gate latch and one clearing
+       edge. The verdict FIFO's gate stays on while it holds a verdict.
+     - ``tests/reset_x`` (four-state Icarus run, no control output unknown
+       after reset); ``reset_min`` (minimum reset from a random state, no
+       spurious verdict); gate-level runs from random starts at sign-off.
+   * - R3
+     - S
+     - ``rst_n`` falls while ``tiler_valid`` is high. A registered ready that
+       is still high at the first reset edge lets the tiler count a transfer
+       that the cleared input stage drops. ``verdict_valid`` does the same
+       to the writer.
+     - A plain-flop synchronizer for both edges. ``tiler_ready`` and
+       ``verdict_valid`` are ANDed with the synchronized reset, so no
+       transfer completes while the logic is in reset.
+     - ``reset_streams`` (reset in mid-traffic on each stream, no handshake
+       in any reset cycle, an access in the first cycle after reset).
+   * - R4
+     - S
+     - A raster pass declared done after 4 x count cycles lets a test pair
+       read bin 0 (count 1) or bin 511 (count 512) before its depth word is
+       written, so it is tested against the previous frame. A build drain
+       that stops at the insert stage lets the last record write meet the
+       raster's first read.
+     - The raster pass ends when its last depth write has been captured.
+       The build drain includes the record write. The pass length is stated
+       as 64 / ``RASTER_WIDTH`` cycles per bin plus the raster latency.
+     - ``bin_count`` (count 1 and count 512, a test pair to the last rastered
+       bin in the first cycle that ``tiler_ready`` allows, over an older map).
+   * - R5
+     - S
+     - A 17 x 17 multiply stage was budgeted at 550 ps. From the SS Liberty
+       it takes about 1,000 ps with its final add, so a two-stage scorer
+       (about 2,650 ps of logic) cannot meet 1176 ps, even in SLVT.
+     - Four scorer stages (differences, carry-save products, final add with
+       absolute value and clamp, 13 x 16 product). The raster's edge setup
+       takes two stages.
+     - Placed timing at SS with scan flops, clock gates, derates and
+       uncertainty, worst multiply paths quoted in ``runs/``.
+   * - R6
+     - M
+     - The word behind a configuration packet is taken into the input stage
+       and waits for the packet to take effect, so in TEST its verdict comes
+       8 or more cycles after acceptance.
+     - CONFIG is decoded at the port into the ready flop, so ``tiler_ready``
+       falls in the cycle after a packet is accepted and stays low until it
+       takes effect.
+     - ``config`` (packets among test pairs, the 7-cycle bound asserted on
+       every verdict of every run).
+   * - R7
+     - M
+     - Nothing marks the depth map as this frame's. BUILD_BEGIN, pairs, then
+       TEST_BEGIN with BUILD_END missing culls against the previous frame.
+     - One map-valid flag, cleared by reset and BUILD_BEGIN, set when the
+       raster pass ends, and ANDed into every cull. BUILD_END outside BUILD
+       is ignored.
+     - ``config`` (a frame with BUILD_END missing, a reset in mid-BUILD
+       followed by BUILD_END).
+   * - R8
+     - M
+     - The SRAM clock lead was sized at SS (70 ps). Tree buffers at FF are
+       0.57 times as slow, so the lead shrinks to about 40 ps where the
+       50 ps macro hold binds. The occluder clock pins sit at the macro's
+       far edge from the south clock pin.
+     - The lead is at least 50 ps at FF (about 90 ps at SS). North-row
+       macros are flipped (MX, R180) so their clock and address pins face
+       the logic band.
+     - Clock-tree run: hold at FF on every macro input pin, with the macro
+       clock arrivals against the register mean, reported in ``runs/``.
+   * - P1
+     - S
+     - The formula ``i = rW + c`` and the example's count of 323 bins
+       disagree. With W = 9 the short rows leave a gap at their last index,
+       so the indices run to 341, and a count of 323 never builds or tests
+       rows 36 and 37. If the tiler numbered its bins without gaps instead,
+       bin 18 would be placed at the wrong origin and could be culled while
+       visible.
+     - The specification states that the tiler numbers bins by the formula,
+       that the last index of each short row is unused, and that the count
+       is W times the number of rows (342 for the example).
+     - ``geometry`` (W = 9, 342 bins, both phases, every used bin checked).
+   * - P2
+     - S
+     - Under verdict backpressure, a credit count sized only by the FIFO can
+       let an eighth pair be accepted before any verdict is taken. The
+       writer holds each pair in a seven-deep delay line, so its verdicts
+       would merge with the wrong pairs. A plain valid/ready sink in the
+       testbench would not notice.
+     - The count covers every pair accepted in TEST without a taken verdict,
+       in the pipeline and the FIFO, and the ready flop allows an accept only
+       while it stays at seven or below. With a latency of 5 cycles and the
+       taken verdicts returned through one register, a credit is free again
+       two edges after its verdict is taken, so full rate is kept.
+     - ``backpressure`` (random ``verdict_ready``, a model of the writer's
+       seven-deep delay line that fails on an eighth pair, full rate checked
+       with ``verdict_ready`` high); ``workload`` (test rate 100).

@@ -1,0 +1,34 @@
+// Behavioural model of the 128 x 64 two-port register file macro.
+module fakeregfile_128x64 (
+  input             rclk,
+  input             ren_in,
+  input      [6:0]  raddr_in,
+  output reg [63:0] rdata_out,
+  input             wclk,
+  input             wen_in,
+  input      [6:0]  waddr_in,
+  input      [63:0] wdata_in,
+  input      [63:0] wmask_in
+);
+
+  reg [63:0] memory [0:127];
+
+  // WRITE PORT
+  always @(posedge wclk) begin
+    if (wen_in)
+      memory[waddr_in] <= (memory[waddr_in] & ~wmask_in) | (wdata_in & wmask_in);
+  end
+
+  // READ PORT
+  // The macro leaves a read of the word being written undefined. The model
+  // returns the inverse of the stored word, so a missing forward shows up.
+  always @(posedge rclk) begin
+    if (ren_in) begin
+      if (wen_in && waddr_in == raddr_in)
+        rdata_out <= ~memory[raddr_in];
+      else
+        rdata_out <= memory[raddr_in];
+    end
+  end
+
+endmodule
