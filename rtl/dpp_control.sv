@@ -35,7 +35,6 @@ module dpp_control
   assign test_mode  = (state == STATE_TEST);
   assign hold       = word_config | pending | clear_active | (state == STATE_RASTER);
 
-  // A packet takes effect once every word ahead of it has left the pipeline.
   assign take = pending & !pipe_busy;
 
   // PACKET LATCH
@@ -156,6 +155,6 @@ module dpp_control
 
   // ASSERTIONS
   no_word_behind_packet: assert property (@(posedge clk) disable iff (!reset_n)
-    (word_valid | word_config) |-> !(pending | clear_active | (state == STATE_RASTER)));
+    !(word_valid | word_config) || !(pending | clear_active | (state == STATE_RASTER)));
 
 endmodule

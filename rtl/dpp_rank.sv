@@ -96,8 +96,8 @@ module dpp_rank (
 
   // STAGE 4: BANK WORD AND MATCH BITS
   // The pair one ahead is in its insert cycle now and the pair two ahead in
-  // the forward register. Both match bits are registered here, so the
-  // insert cycle selects its stored word without a bin compare.
+  // the forward register. The insert cycle selects its stored word from
+  // these registered match bits, with no bin compare of its own.
   logic        stage4_clk;
   logic [63:0] bank_word;
   logic        hit_forward;  // newest, pair one ahead
@@ -213,8 +213,8 @@ module dpp_rank (
   // A bank word written at the edge that captured a pair's read must reach
   // that pair through a forward register.
   assert property (@(posedge clk) disable iff (!reset_n)
-    score_valid && !hit_forward && !hit_second
-    |-> !$past(|(bank_read & bank_write) && request_bin[6:0] == write_address, 2));
+    !(score_valid && !hit_forward && !hit_second
+      && $past(|(bank_read & bank_write) && request_bin[6:0] == write_address, 2)));
 
   assert property (@(posedge clk) disable iff (!reset_n)
     !(read_valid && raster_read));

@@ -213,7 +213,8 @@ module dpp_tester
 
   // ASSERTIONS
   row_exact: assert property (@(posedge clk) disable iff (!reset_n)
-    stage1_valid |-> (15'(stage1_row) * 15'(bins_per_row) <= 15'(stage1_bin))
-                  && (15'(stage1_bin) < (15'(stage1_row) + 15'd1) * 15'(bins_per_row)));
+    !stage1_valid
+    || ((15'(stage1_row) * 15'(bins_per_row) <= 15'(stage1_bin))
+        && (15'(stage1_bin) < (15'(stage1_row) + 15'd1) * 15'(bins_per_row))));
 
 endmodule

@@ -21,7 +21,7 @@ module fakeregfile_128x64 (
 
   // READ PORT
   // The macro leaves a read of the word being written undefined. The model
-  // returns the inverse of the stored word, so a missing forward shows up.
+  // returns the inverse of the stored word to make a missing forward visible.
   always @(posedge rclk) begin
     if (ren_in) begin
       if (wen_in && waddr_in == raddr_in)
