@@ -455,16 +455,17 @@ module dpp_raster #(
     end
   end
 
-  always_comb begin
-    logic signed [CORNER_BITS-1:0] corner_value;
-    corner_inside = '1;
-    for (int j = 0; j < CORNER_ROWS; j++) begin
-      for (int i = 0; i < 5; i++) begin
-        for (int k = 0; k < 3; k++) begin
-          corner_value = corner_row[k][j] + column_step[k][i] + CORNER_BITS'(edge_carry[k]);
-          corner_inside[j][i] = corner_inside[j][i] & (corner_value[CORNER_BITS-1] ^ edge_negative);
-        end
+  for (genvar j = 0; j < CORNER_ROWS; j++) begin : gen_corner_row
+    for (genvar i = 0; i < 5; i++) begin : gen_corner
+      logic signed [CORNER_BITS-1:0] corner_value [3];
+      logic [2:0]                    edge_inside;
+
+      for (genvar k = 0; k < 3; k++) begin : gen_corner_edge
+        assign corner_value[k] = corner_row[k][j] + column_step[k][i] + CORNER_BITS'(edge_carry[k]);
+        assign edge_inside[k]  = corner_value[k][CORNER_BITS-1] ^ edge_negative;
       end
+
+      assign corner_inside[j][i] = &edge_inside;
     end
   end
 
@@ -476,17 +477,16 @@ module dpp_raster #(
   logic                             write_half;
   logic                             write_final;
 
-  always_comb begin
-    for (int by = 0; by < BLOCK_ROWS; by++) begin
-      for (int bx = 0; bx < 4; bx++) begin
-        logic        covered;
-        logic [15:0] depth_start;
-        covered     = edge_live
-                    & corner_inside[by][bx]   & corner_inside[by][bx+1]
-                    & corner_inside[by+1][bx] & corner_inside[by+1][bx+1];
-        depth_start = edge_first ? 16'hFFFF : depth_prior[by][bx];
-        depth_next[by][bx] = (covered && edge_depth < depth_start) ? edge_depth : depth_start;
-      end
+  for (genvar by = 0; by < BLOCK_ROWS; by++) begin : gen_block_row
+    for (genvar bx = 0; bx < 4; bx++) begin : gen_block
+      logic        covered;
+      logic [15:0] depth_start;
+
+      assign covered     = edge_live
+                         & corner_inside[by][bx]   & corner_inside[by][bx+1]
+                         & corner_inside[by+1][bx] & corner_inside[by+1][bx+1];
+      assign depth_start = edge_first ? 16'hFFFF : depth_prior[by][bx];
+      assign depth_next[by][bx] = (covered && edge_depth < depth_start) ? edge_depth : depth_start;
     end
   end
 
