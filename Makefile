@@ -1,0 +1,94 @@
+SHELL := /bin/bash
+.SHELLFLAGS := -eo pipefail -c
+.DELETE_ON_ERROR:
+# Each stage takes 8 threads, and stages never run side by side.
+.NOTPARALLEL:
+
+FLOW_DIR ?= build/flow
+DESIGN_JSON ?= design.json
+RASTER_WIDTH ?= 16
+export FLOW_DIR RASTER_WIDTH
+
+RTL_FILES := $(shell jq -r '.files[]' $(DESIGN_JSON))
+RTL_INCLUDE := $(shell jq -r '.inc[]' $(DESIGN_JSON))
+export RTL_FILES RTL_INCLUDE
+
+OPENROAD := env QT_QPA_PLATFORM=offscreen openroad -exit -no_init
+STAMPS := $(FLOW_DIR)/stamps
+LOGS := $(FLOW_DIR)/logs
+REPORTS := $(FLOW_DIR)/reports
+TIME = /usr/bin/time -f "$(1): %e s, %M kB peak" -o $(LOGS)/$(1).time
+
+FLOW_COMMON := flow/common.tcl flow/libraries.tcl
+SDC := constraints/hayange_dpp_flow.sdc constraints/hayange_dpp_func.sdc constraints/hayange_dpp_shift.sdc
+
+.PHONY: synth floorplan pdn place outline check-floorplan FORCE
+
+synth: $(FLOW_DIR)/1_synth.v
+floorplan: $(FLOW_DIR)/2_floorplan.odb
+pdn: $(FLOW_DIR)/3_pdn.odb
+place: $(REPORTS)/4_place_func_summary.rpt $(REPORTS)/4_place_shift_summary.rpt $(REPORTS)/4_place_slvt.rpt
+
+# CONTENT STAMPS
+# A stamp is rewritten only when the hashes of its stage's inputs change, so
+# a stage reruns on new content and never on a new date alone.
+define stamp
+	@mkdir -p $(STAMPS)
+	@{ sha256sum $(1); echo "$(2)"; } > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "$(notdir $@): inputs changed"; fi
+endef
+
+$(STAMPS)/synth: FORCE
+	@test -n "$(RTL_FILES)" || { echo "no RTL files in $(DESIGN_JSON)"; exit 1; }
+	$(call stamp,flow/synth.tcl $(DESIGN_JSON) $(RTL_FILES),RASTER_WIDTH=$(RASTER_WIDTH))
+
+$(STAMPS)/floorplan: $(FLOW_DIR)/1_synth.v FORCE
+	$(call stamp,$< flow/floorplan.tcl flow/outline.tcl $(FLOW_COMMON) $(SDC))
+
+$(STAMPS)/pdn: $(FLOW_DIR)/2_floorplan.odb FORCE
+	$(call stamp,$< flow/pdn.tcl $(FLOW_COMMON))
+
+$(STAMPS)/place: $(FLOW_DIR)/3_pdn.odb FORCE
+	$(call stamp,$< flow/place.tcl $(FLOW_COMMON) $(SDC))
+
+$(STAMPS)/report: $(FLOW_DIR)/4_place.odb FORCE
+	$(call stamp,$< flow/report.tcl $(FLOW_COMMON) $(SDC))
+
+# SYNTHESIS
+$(FLOW_DIR)/1_synth.v: $(STAMPS)/synth
+	@mkdir -p $(LOGS) $(REPORTS)
+	$(call TIME,1_synth) yosys -c flow/synth.tcl > $(LOGS)/1_synth.log
+	@grep -E '^(Cells|Area|Scan flops):' $(LOGS)/1_synth.log
+	@cat $(LOGS)/1_synth.time
+	tclsh scripts/slvt_share.tcl $@ | tee $(REPORTS)/1_synth_slvt.rpt
+
+# The outline is sized once, from the first synthesis of the full RTL, and
+# kept in the repository.
+outline: $(FLOW_DIR)/1_synth.v
+	python3 scripts/outline.py $(REPORTS)/synth_stat.json flow/outline.tcl
+
+# FLOORPLAN AND POWER GRID
+$(FLOW_DIR)/2_floorplan.odb: $(STAMPS)/floorplan
+	$(call TIME,2_floorplan) $(OPENROAD) flow/floorplan.tcl > $(LOGS)/2_floorplan.log
+	@cat $(LOGS)/2_floorplan.time
+
+$(FLOW_DIR)/3_pdn.odb: $(STAMPS)/pdn
+	$(call TIME,3_pdn) $(OPENROAD) flow/pdn.tcl > $(LOGS)/3_pdn.log
+	@cat $(LOGS)/3_pdn.time
+
+# PLACEMENT
+$(FLOW_DIR)/4_place.odb: $(STAMPS)/place
+	$(call TIME,4_place) $(OPENROAD) flow/place.tcl > $(LOGS)/4_place.log
+	@cat $(LOGS)/4_place.time
+
+$(REPORTS)/4_place_%_summary.rpt: $(STAMPS)/report
+	$(call TIME,4_report_$*) env MODE=$* STAGE=4_place $(OPENROAD) flow/report.tcl > $(LOGS)/4_report_$*.log
+	@cat $@
+
+$(REPORTS)/4_place_slvt.rpt: $(STAMPS)/report
+	$(OPENROAD) -db $(FLOW_DIR)/4_place.odb scripts/slvt_share.tcl | grep '^SLVT share' | tee $@.new
+	@mv $@.new $@
+
+# CHECKS
+check-floorplan: $(FLOW_DIR)/4_place.odb
+	$(OPENROAD) -db $< scripts/check_floorplan.tcl

@@ -1,0 +1,50 @@
+# CLOCK
+create_clock -name clk -period 10000 [get_ports clk]
+set_clock_uncertainty -setup 35 [get_clocks clk]
+set_clock_uncertainty -hold 8 [get_clocks clk]
+if {[info exists ::clock_tree_built] && $::clock_tree_built} {
+  set_propagated_clock [all_clocks]
+}
+
+# TEST MODE
+# Shift holds the scan enable high, so every flop loads from its scan input
+# and every clock gate is open.
+set_case_analysis 1 [get_ports scan_en]
+
+# DERATES
+set_timing_derate -early -cell_delay 0.95
+set_timing_derate -late -cell_delay 1.05
+set_timing_derate -early -net_delay 0.95
+set_timing_derate -late -net_delay 1.05
+foreach macro {fakeram_256x128 fakeram_256x64 fakeregfile_128x64} {
+  set_timing_derate -early -cell_delay 0.90 [get_lib_cells */$macro]
+  set_timing_derate -late -cell_delay 1.10 [get_lib_cells */$macro]
+}
+
+# DRIVERS AND LOADS
+set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
+set_load 4 [get_ports tiler_ready]
+set_load 10 [get_ports {verdict_valid verdict_data*}]
+set_load 4 [get_ports scan_out*]
+
+source /opt/signoff/sdc.tcl
+set outside [at_mean_arrival clk]
+
+# TESTER
+# The tester drives every input and strobes every output within 3 ns of
+# the shift clock's edge.
+set tester_inputs [get_ports {tiler_valid tiler_data* verdict_ready scan_in*}]
+set_input_delay {*}$outside -max 3000 $tester_inputs
+set_input_delay {*}$outside -min 0 $tester_inputs
+set tester_outputs [get_ports {tiler_ready verdict_valid verdict_data* scan_out*}]
+set_output_delay {*}$outside -max 3000 $tester_outputs
+set_output_delay {*}$outside -min 0 $tester_outputs
+
+# RESET
+# rst_n is asynchronous and feeds only the first flop of the reset
+# synchronizer. Its input delay keeps it among the timed ports, and the
+# maximum delay, which overrides the clock, bounds its wire to that flop.
+set_input_delay {*}$outside 0 [get_ports rst_n]
+set_max_delay -ignore_clock_latency -from [get_ports rst_n] 500
+# The synchronizer resolves any arrival time, so rst_n has no hold check.
+set_false_path -hold -from [get_ports rst_n]
