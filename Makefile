@@ -92,3 +92,33 @@ $(REPORTS)/4_place_slvt.rpt: $(STAMPS)/report
 # CHECKS
 check-floorplan: $(FLOW_DIR)/4_place.odb
 	$(OPENROAD) -db $< scripts/check_floorplan.tcl
+
+# FUNCTION
+# The bench, its mutants and the reset run need only the sources.
+SIGNOFF_CONFIG := signoff/hayange_dpp.toml
+CI_DIR := build/ci
+
+.PHONY: bench mutants reset-x early ci
+
+bench:
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench --out $(CI_DIR)/bench
+
+mutants:
+	signoff run $(SIGNOFF_CONFIG) --only mutants -j 8 --out $(CI_DIR)/mutants
+
+reset-x:
+	bash tests/reset_x/run.sh
+
+# EARLY SIGN-OFF
+early: $(FLOW_DIR)/4_place.odb
+	signoff run $(SIGNOFF_CONFIG) --early $< --out $(CI_DIR)/early
+
+# CONTINUOUS INTEGRATION
+# Each sign-off call prints PARTIAL at best and exits non-zero on FAIL.
+ci:
+	$(MAKE) bench
+	$(MAKE) mutants
+	$(MAKE) reset-x
+	$(MAKE) place
+	$(MAKE) check-floorplan
+	$(MAKE) early

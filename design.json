@@ -19,21 +19,62 @@
     "rtl/hayange_dpp.sv"
   ],
   "inc": [],
-  "clocks": [{"port": "clk", "period_ns": 1.176, "target_ns": 1.176}],
-  "reset": {"port": "rst_n", "active": "low", "sync": false},
+  "clocks": [
+    {
+      "port": "clk",
+      "period_ns": 1.176,
+      "target_ns": 1.176
+    }
+  ],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": false
+  },
   "bench": {
     "top": "hayange_dpp_tb",
-    "files": ["tb/dpp_model_pkg.sv", "tb/hayange_dpp_tb.sv"],
+    "files": [
+      "tb/dpp_model_pkg.sv",
+      "tb/hayange_dpp_tb.sv"
+    ],
     "inc": [],
     "data": [],
     "seconds": 40,
-    "plusargs": ["+test=workload"]
+    "plusargs": [
+      "+test=workload",
+      "+test=forward",
+      "+test=backpressure +seed=3",
+      "+test=reset_mid +seed=4",
+      "+test=reset_min +seed=5",
+      "+test=config +seed=6",
+      "+test=edges +seed=7",
+      "+test=geometry +seed=8",
+      "+test=random +seed=11",
+      "+test=random +seed=12",
+      "+test=backpressure +seed=13",
+      "+test=reset_min +seed=14"
+    ]
   },
   "spec": "doc/interface.rst",
   "model": "tb/dpp_model_pkg.sv",
-  "macros": ["fakeram_256x128", "fakeregfile_128x64", "fakeram_256x64"],
+  "macros": [
+    "fakeram_256x128",
+    "fakeregfile_128x64",
+    "fakeram_256x64"
+  ],
   "platform": "asap7",
-  "flow": {"config": "Makefile", "sdc": ["constraints/hayange_dpp_func.sdc"]},
-  "goal": {"figure": "bench_test_rate_pct", "claimed": null},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": "Makefile",
+    "sdc": [
+      "constraints/hayange_dpp_func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_test_rate_pct",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }

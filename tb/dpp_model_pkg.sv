@@ -1,4 +1,6 @@
 // Reference model of the occluder depth pre-pass, one function per rule.
+`timescale 1ns/1ps
+
 package dpp_model_pkg;
 
   // STREAM WORD
@@ -45,8 +47,9 @@ package dpp_model_pkg;
 
   // PACKING
   function automatic word_t pair_word(input logic [15:0] x0, y0, z0, x1, y1, z1, x2, y2, z2,
-                                      input int bin, input logic [15:0] primitive,
+                                      input int bin, input logic [15:0] primitive_id,
                                       input bit depth_write, input bit depth_test);
+    /* verilator no_inline_task */
     word_t w = '0;
     w[15:0]    = x0;
     w[31:16]   = y0;
@@ -58,7 +61,7 @@ package dpp_model_pkg;
     w[127:112] = y2;
     w[143:128] = z2;
     w[152:144] = 9'(bin);
-    w[168:153] = primitive;
+    w[168:153] = primitive_id;
     w[DEPTH_WRITE_BIT] = depth_write;
     w[DEPTH_TEST_BIT]  = depth_test;
     return w;
@@ -73,6 +76,7 @@ package dpp_model_pkg;
 
   // Count and W are written raw, so out-of-range values can be encoded.
   function automatic word_t build_begin(int count, int width, bit phase);
+    /* verilator no_inline_task */
     word_t w = packet(OP_BUILD_BEGIN);
     w[13:4]  = 10'(count);
     w[19:14] = 6'(width);
@@ -81,6 +85,7 @@ package dpp_model_pkg;
   endfunction
 
   function automatic bit build_begin_valid(word_t w);
+    /* verilator no_inline_task */
     int count = int'(w[13:4]);
     int width = int'(w[19:14]);
     return count >= 1 && count <= MAX_BINS && width >= 1 && width <= MAX_WIDTH;
@@ -88,15 +93,18 @@ package dpp_model_pkg;
 
   // SCORE
   function automatic longint orientation(longint x0, y0, x1, y1, x2, y2);
+    /* verilator no_inline_task */
     return (x1 - x0) * (y2 - y0) - (x2 - x0) * (y1 - y0);
   endfunction
 
   function automatic longint doubled_area(word_t w);
+    /* verilator no_inline_task */
     longint s = orientation(vx(w, 0), vy(w, 0), vx(w, 1), vy(w, 1), vx(w, 2), vy(w, 2));
     return s < 0 ? -s : s;
   endfunction
 
   function automatic logic [15:0] zfar_of(word_t w);
+    /* verilator no_inline_task */
     logic [15:0] z = vz(w, 0);
     if (vz(w, 1) > z) z = vz(w, 1);
     if (vz(w, 2) > z) z = vz(w, 2);
@@ -104,6 +112,7 @@ package dpp_model_pkg;
   endfunction
 
   function automatic logic [15:0] znear_of(word_t w);
+    /* verilator no_inline_task */
     logic [15:0] z = vz(w, 0);
     if (vz(w, 1) < z) z = vz(w, 1);
     if (vz(w, 2) < z) z = vz(w, 2);
@@ -111,6 +120,7 @@ package dpp_model_pkg;
   endfunction
 
   function automatic logic [15:0] score(word_t w);
+    /* verilator no_inline_task */
     longint area = doubled_area(w) >> 9;
     longint nearness = 65535 - longint'(zfar_of(w));
     if (area > 4096) area = 4096;
@@ -119,6 +129,7 @@ package dpp_model_pkg;
 
   // RANKED LIST
   function automatic int lowest_slot(scores_t scores);
+    /* verilator no_inline_task */
     int lowest = 0;
     for (int k = 1; k < 4; k++)
       if (scores[16*k +: 16] < scores[16*lowest +: 16]) lowest = k;
@@ -127,11 +138,13 @@ package dpp_model_pkg;
 
   // Slot the pair replaces, or -1 when its score does not beat the lowest.
   function automatic int victim_slot(scores_t scores, logic [15:0] new_score);
+    /* verilator no_inline_task */
     int lowest = lowest_slot(scores);
     return new_score > scores[16*lowest +: 16] ? lowest : -1;
   endfunction
 
   function automatic record_t record_of(word_t w);
+    /* verilator no_inline_task */
     return {zfar_of(w), w[127:112], w[111:96], w[79:64], w[63:48], w[31:16], w[15:0]};
   endfunction
 
@@ -141,6 +154,7 @@ package dpp_model_pkg;
   endfunction
 
   function automatic int global_column(int bin, int width, bit phase);
+    /* verilator no_inline_task */
     int row = bin / width;
     int column = bin - row * width;
     return 2 * column + ((row + int'(phase)) & 1);
@@ -156,6 +170,7 @@ package dpp_model_pkg;
 
   // Returns the number of (bin, W) cases where the multiply misses floor(bin / W).
   function automatic int division_errors();
+    /* verilator no_inline_task */
     int errors = 0;
     for (int width = 1; width <= MAX_WIDTH; width++) begin
       if (reciprocal(width) > 32768) errors++;
@@ -170,7 +185,8 @@ package dpp_model_pkg;
     return (x - xa) * (yb - ya) - (y - ya) * (xb - xa);
   endfunction
 
-  function automatic bit inside(record_t r, longint x, longint y);
+  function automatic bit point_inside(record_t r, longint x, longint y);
+    /* verilator no_inline_task */
     longint x0 = longint'(r[15:0]);
     longint y0 = longint'(r[31:16]);
     longint x1 = longint'(r[47:32]);
@@ -188,11 +204,12 @@ package dpp_model_pkg;
 
   // Corners are in 12.4 units, so one block is 256 and one bin 1024.
   function automatic logic [15:0] coverage(record_t r, int gx, int gy);
+    /* verilator no_inline_task */
     bit corner [5][5];
     logic [15:0] covered = '0;
     for (int cy = 0; cy < 5; cy++)
       for (int cx = 0; cx < 5; cx++)
-        corner[cy][cx] = inside(r, 1024 * longint'(gx) + 256 * cx, 1024 * longint'(gy) + 256 * cy);
+        corner[cy][cx] = point_inside(r, 1024 * longint'(gx) + 256 * cx, 1024 * longint'(gy) + 256 * cy);
     for (int by = 0; by < 4; by++)
       for (int bx = 0; bx < 4; bx++)
         covered[4*by+bx] = corner[by][bx] && corner[by][bx+1] && corner[by+1][bx] && corner[by+1][bx+1];
@@ -200,6 +217,7 @@ package dpp_model_pkg;
   endfunction
 
   function automatic depths_t bin_depths(scores_t scores, records_t records, int gx, int gy);
+    /* verilator no_inline_task */
     depths_t depths = '1;
     for (int slot = 0; slot < 4; slot++) begin
       record_t r = records[112*slot +: 112];
@@ -214,6 +232,7 @@ package dpp_model_pkg;
 
   // TEST
   function automatic logic [15:0] touch_mask(word_t w, int gx, int gy);
+    /* verilator no_inline_task */
     longint xmin = vx(w, 0), xmax = vx(w, 0), ymin = vy(w, 0), ymax = vy(w, 0);
     logic [15:0] mask = '0;
     for (int v = 1; v < 3; v++) begin
@@ -232,6 +251,7 @@ package dpp_model_pkg;
   endfunction
 
   function automatic bit cull(word_t w, bit map_valid, int count, int width, bit phase, depths_t depths);
+    /* verilator no_inline_task */
     int bin = bin_of(w);
     logic [15:0] mask;
     logic [15:0] znear = znear_of(w);
@@ -244,6 +264,7 @@ package dpp_model_pkg;
   endfunction
 
   function automatic logic [31:0] verdict_word(word_t w, bit culled);
+    /* verilator no_inline_task */
     return {primitive_of(w), w[152:144], culled, 6'b0};
   endfunction
 
