@@ -14,21 +14,21 @@ Ports
 
 All ports are synchronous to the rising edge of ``clk`` except ``rst_n``.
 
-================ ===== ===== ===== ==================================================
-Port             Dir   Width Edge  Description
-================ ===== ===== ===== ==================================================
-``clk``          in    1     south 850 MHz functional, 100 MHz in scan shift
-``rst_n``        in    1     south Active-low reset, asynchronous to ``clk``
-``tiler_valid``  in    1     west  A word is offered on ``tiler_data``
-``tiler_ready``  out   1     west  The block takes the word at this edge
-``tiler_data``   in    176   west  Pair or configuration packet
-``verdict_valid`` out  1     east  A verdict is offered on ``verdict_data``
-``verdict_ready`` in   1     east  The writer takes the verdict at this edge
-``verdict_data`` out   32    east  Verdict word, driven from flops
-``scan_en``      in    1     south Scan shift enable, also the clock gates' test enable
-``scan_in``      in    8     south One input per scan chain
-``scan_out``     out   8     south One output per scan chain
-================ ===== ===== ===== ==================================================
+================= === ===== ===== ====================================================
+Port              Dir Width Edge  Description
+================= === ===== ===== ====================================================
+``clk``           in  1     south 850 MHz functional, 100 MHz in scan shift
+``rst_n``         in  1     south Active-low reset, asynchronous to ``clk``
+``tiler_valid``   in  1     west  A word is offered on ``tiler_data``
+``tiler_ready``   out 1     west  The block takes the word at this edge
+``tiler_data``    in  176   west  Pair or configuration packet
+``verdict_valid`` out 1     east  A verdict is offered on ``verdict_data``
+``verdict_ready`` in  1     east  The writer takes the verdict at this edge
+``verdict_data``  out 32    east  Verdict word, driven from flops
+``scan_en``       in  1     south Scan shift enable, also the clock gates' test enable
+``scan_in``       in  8     south One input per scan chain
+``scan_out``      out 8     south One output per scan chain
+================= === ===== ===== ====================================================
 
 Both streams use valid/ready. A transfer happens at a rising edge at which
 valid and ready are both high. ``tiler_ready`` and ``verdict_valid`` are

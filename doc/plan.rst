@@ -95,24 +95,35 @@ word bin[7:0].
 Raster pass
 ~~~~~~~~~~~
 
-The raster reads a bin's four occluder words (one per slot, 512 bits from the
-bin's half) and its score word at one edge and registers them at the next. It
-then takes one slot a cycle through three stages:
+The raster reads a bin's four occluder words (one per slot, 448 bits of
+records from the bin's half) and its score word at one edge and registers
+them, with a valid bit per slot (score not zero), at the next. It then takes
+one slot a cycle through four stages:
 
-#. slot select and edge setup: the six coordinate differences and the three
-   edge functions at the bin origin as six 17 x 17 products, carry-save;
-#. carry-propagate adds of the three edge values and the orientation sign;
-#. the 25 corner signs per edge, coverage of the blocks, and the depth
-   minimum, accumulated over the bin's slots.
+#. slot select and the 17-bit coordinate differences of the three edges
+   against the bin centre;
+#. the six 17 x 17 products, each registered as two partial products split
+   at bit 9 of the edge delta;
+#. the three edge values at the bin centre, exact in 35 bits, and the
+   orientation sign;
+#. the corner signs, block coverage and the depth minimum, accumulated over
+   the bin's slots.
 
-The corners are reached by adding multiples of the edge steps times 256 (16
-pixels in 12.4 units) to the origin values, so no further multiplier is
-needed. With ``RASTER_WIDTH`` = 16 all 16 blocks are evaluated each cycle and
-a bin takes 4 cycles. With ``RASTER_WIDTH`` = 8 one half of the bin (two block
-rows, 15 corners) is evaluated each cycle, each slot passes twice, and a bin
-takes 8 cycles. The four depth words of a bin are written once the last slot
-of each half has been accumulated. The next bin's read is issued so that its
-data arrives as the last slot of the current bin leaves the register.
+Each edge value is kept less one, so ``E <= 0`` becomes a sign test, and a
+carry restores it for clockwise triangles. The corners lie within two block
+steps (512 units) of the centre, which moves an edge value by less than 2^18,
+so the centre value is clamped to 20 bits and the corners are reached in 21
+bits by adding multiples of 256 times the edge steps. No further multiplier
+is needed.
+
+With ``RASTER_WIDTH`` = 16 all 16 blocks are evaluated each cycle and a bin
+takes 4 cycles. With ``RASTER_WIDTH`` = 8 each slot takes two cycles: the x
+terms and then the y terms share three multipliers, and each pass evaluates
+two block rows (15 corners). A bin then takes 8 cycles. The depth words of a
+bin are written once its last slot has been accumulated. The next bin's read
+is issued so that its data arrives as the last slot of the current bin leaves
+the register, and a pass of N bins takes 4N + 8 cycles at width 16 (8N + 9 at
+width 8) from start to its done pulse.
 
 The controller ends the pass when the last depth write has been captured and
 only then sets map-valid.
@@ -168,16 +179,26 @@ and the block never holds more than seven pairs without a taken verdict.
 Memories
 --------
 
-======================= ==================== ===== ===================================================
-Group                   Macro                Count Organisation
-======================= ==================== ===== ===================================================
-Occluder records        ``fakeram_256x128``  8     slot k uses two macros, bin[8] selects the half,
-                                                   bin[7:0] the word
-Score banks             ``fakeregfile_128x64`` 4   bank bin[8:7], word bin[6:0], slot k in bits
-                                                   16k+15:16k
-Block depths            ``fakeram_256x64``   8     block row r uses two macros, bin[8] selects the
-                                                   half, four 16-bit depths per word
-======================= ==================== ===== ===================================================
+.. list-table::
+   :header-rows: 1
+
+   * - Group
+     - Macro
+     - Count
+     - Organisation
+   * - Occluder records
+     - ``fakeram_256x128``
+     - 8
+     - slot k uses two macros, bin[8] selects the half, bin[7:0] the word
+   * - Score banks
+     - ``fakeregfile_128x64``
+     - 4
+     - bank bin[8:7], word bin[6:0], slot k in bits 16k+15:16k
+   * - Block depths
+     - ``fakeram_256x64``
+     - 8
+     - block row r uses two macros, bin[8] selects the half, four 16-bit
+       depths per word
 
 The occluder word holds x0, y0, x1, y1, x2, y2 and zfar in 16-bit fields from
 bit 0 upwards, with bits 127:112 written as zero. The depth word holds block
@@ -213,6 +234,99 @@ stitches the chains.
 Sizes
 -----
 
-``RASTER_WIDTH`` sets the number of blocks evaluated per raster cycle. It is 16
-at plan and may be 8. The figure chosen, and the cell counts that decided it,
-are recorded in the README.
+``RASTER_WIDTH`` sets the number of blocks evaluated per raster cycle. We
+synthesized the full block at both values with the project flow
+(``make synth``, slow-corner LVT, scan flops in):
+
+============== =========== ======= ===== ========== ============
+RASTER_WIDTH   Logic cells Buffers Ties  All cells  Area (µm²)
+============== =========== ======= ===== ========== ============
+16             35,856      2,928   4,137 42,921     22,829
+8              29,166      2,212   4,040 35,418     21,984
+============== =========== ======= ===== ========== ============
+
+The areas include the 17,977 µm² of macros. Width 16 comes nearer the planned
+50,000 cells and keeps the raster at 4 cycles per bin, so ``RASTER_WIDTH`` is
+16. The ties hold the scan inputs low until the chains are stitched, and about
+10,800 tap cells are added at the floorplan.
+
+Timing budget
+-------------
+
+The period is 1176 ps at SS (0.63 V, 100 C). Setup uncertainty takes 35 ps and
+the 5% late derate about 55 ps of a full stage, and a flop needs about 45 ps
+from clock to output and 25 ps of setup, so a stage has roughly 1,000 ps of
+logic. The macros' 218 ps clock to output is derated by 10% to 240 ps.
+
+* A 17 x 17 product with its final add takes about 1,000 ps, so no stage holds
+  both. The scorer and the raster register products as two partial products
+  and add them in the next stage.
+* The insert cycle holds about 550 ps of logic from flops.
+* The tester's first stage holds the 9 x 16 reciprocal product (about
+  750 ps). Its compare stage starts 240 ps after the edge at the depth macros.
+* Port budgets leave 706 ps inside the block for the tiler stream and 586 ps
+  for the verdict stream. Every port meets a flop within one gate or two, and
+  ``verdict_ready`` reaches the west edge only through a register.
+
+Synthesis uses Kogge-Stone carry chains and Booth multipliers. The kit's full
+and half adder cells give ripple chains that miss the scorer's third stage by
+about 160 ps.
+
+Vt set
+------
+
+Flops, clock buffers and almost all logic are LVT. SLVT is allowed on at most
+32% of cells and is offered only to timing repair after placement, on failing
+paths. The clock gates are the RVT ``ICGx1_ASAP7_75t_R`` that the RTL
+instantiates. ``scripts/slvt_share.tcl`` measures the share on a netlist or a
+database and fails above 32%.
+
+Floorplan
+---------
+
+The outline is a 1.6:1 rectangle sized from the first synthesis of the full
+RTL for 52% starting utilization: 17,977 µm² of macros and 5,217 µm² of
+standard cells over 0.52 give a core of about 44,600 µm². With a 2.16 µm
+margin for pins, the die is 272.592 x 170.370 µm (46,442 µm²) and the core
+268.272 x 166.050 µm (44,546 µm², utilization 0.521). ``flow/outline.tcl``
+holds these numbers, and they are fixed at RTL freeze.
+
+The macros' pins are M4 stubs on one vertical edge, with clock, enable and
+address at the top. They are never rotated by 90 degrees.
+
+* North row, flush with the north core edge (within one 2.16 µm grid step):
+  the four score banks as two stacked pairs at the west end, facing each
+  other across a 16.2 µm insert channel (R180 and MX), then the eight
+  occluder macros as four facing pairs, slot 0 to 3 from west to east, low
+  half R180 and high half MX, with 12 µm channels. The north row is flipped
+  vertically, so its clock and address pins face the band below.
+* South row, flush with the south core edge: the eight depth macros as four
+  facing pairs, block row 0 to 3, low half MY and high half R0, with 10 µm
+  channels and a wider gap in the middle for ``clk``, ``rst_n`` and the scan
+  pins.
+* The band between the rows is about 44 µm tall. The input and scorer sit at
+  the west beside the score banks, the raster under the occluder channels, and
+  the tester and verdict FIFO towards the east.
+* Every macro has a 2.16 µm halo, which is also where rows and M4 tracks meet.
+* Pins: ``tiler_*`` on the west edge (M4), ``verdict_*`` on the east edge
+  (M4), ``clk``, ``rst_n`` and ``scan_*`` on the south edge (M5).
+
+Routing layers and power
+------------------------
+
+Signals use M2 to M7. The GPU's command and L2 request buses cross the block
+north to south on M7, so a third of the M7 tracks is blocked as 15 vertical
+stripes spread across the block (33.8% of the width). M8 and M9 carry only
+power.
+
+The grid has M1 and M2 rails on the rows, M5 straps (0.12 µm, 5.4 µm pitch)
+and M6 straps (0.288 µm, 5.4 µm pitch), M5 straps over the macros at 2.16 µm
+pitch that cross the macros' M4 supply pins, and M8 and M9 straps (1.6 µm,
+10.8 µm pitch) joined to M5 by stacked vias through M7 with cut pitches that
+meet the V6 and V8 spacing rules. M7 itself holds no strap.
+
+For static IR analysis we assume the GPU grid feeds the block's M9 straps from
+one bump of each rail every 50 µm in both directions, and the macro powers at
+full rate given by the requirements (2.5 mW per ``fakeram_256x128``, 1.5 mW per
+``fakeram_256x64`` and 1.0 mW per ``fakeregfile_128x64``, 36 mW in all). The
+limit is 3% of the supply on each rail, for this level alone.

@@ -1,0 +1,106 @@
+# Hayange-DPP
+
+Hayange-DPP is the occluder depth pre-pass of one binning pipeline of a mobile
+GPU. In the build pass it scores every primitive-bin pair from the tiler by
+screen area and nearness and keeps the best four occluders of each of up to
+512 bins. The raster pass draws them at 16 x 16-pixel block resolution with
+conservative full-coverage tests and keeps the farthest covered depth of each
+block. In the test pass the tiler replays the stream, and every pair gets a
+32-bit verdict (primitive ID, bin, cull) for the parameter-buffer writer. It
+is one flat ASAP7 block at 850 MHz with twenty SRAM macros.
+
+![Placed layout](runs/hayange_dpp_placed.png)
+
+The picture is the placed database of run 3: the score banks and occluder
+macros in the north row, the depth macros in the south row, the logic band
+between them, and the 15 reserved M7 stripes.
+
+## Targets and results
+
+Figures come from commit 44bca3e (RTL) with the flow of commit b2ab593. The
+bench figures are from `make bench` (sign-off `lock,design,bench`), the
+timing from placement run 3 (`runs/place_first_full.rst`). Macro figures
+rest on the kit's abstract SRAM views, which have typical timing only, so
+every slack that involves a macro is an estimate.
+
+| Target | Limit | Measured | Source |
+|---|---|---|---|
+| Clock at SS (0.63 V, 100 C) | 1176 ps | WNS +44.5 ps, TNS 0 after placement | run 3 |
+| Placed timing, milestone bar | WNS no worse than -59 ps | +44.5 ps | run 3 |
+| Scan shift clock | 10 ns | WNS +464.5 ps after placement | run 3 |
+| Build rate | 100 pairs per 100 cycles | 100 | bench `workload` |
+| Test rate | 100 pairs per 100 cycles | 100 | bench `workload` |
+| Verdict latency | at most 7 cycles | 5 | bench `workload` |
+| Raster cycles per bin | 64 / `RASTER_WIDTH` = 4 | 4 | bench `workload` |
+| Cells | about 50,000 | 42,921 synthesized, 52,509 placed with taps | run 3 |
+| SLVT share | at most 32% | 0.0% | run 3 |
+| Outline | 1.6:1, 52% | 272.592 x 170.370 µm, 0.521 | `flow/outline.tcl` |
+| Mutants | sign-off bars | pass (3 survivors listed below) | `make mutants` |
+| Reset with four-state values | no unknown control output | pass | `tests/reset_x` |
+| Hold, clock tree, routing, DRC, LVS, IR | sign-off | not run yet | |
+
+`RASTER_WIDTH` is 16. Width 16 gave 42,921 cells and width 8 gave 35,418,
+so 16 is the nearer to the planned size (`runs/raster_width.rst`).
+
+## What is closed and what is open
+
+Closed:
+- The specification (`doc/interface.rst`, `doc/plan.rst`) and the review
+  table (`doc/design_review.rst`, rows R1 to R8, P1 and P2).
+- The RTL of every unit and all twenty macros at full size, with their
+  behavioural models in `tests/models/`.
+- The reference model and the self-checking testbench with twelve runs, all
+  passing. Line and branch coverage of the twelve runs was 100% in a trial
+  run of sign-off's coverage check, which is not yet in CI.
+- Constraints for `func` and `shift`, and the flow through synthesis,
+  floorplan, power grid and placement, with the placed design inside the
+  placed-timing bar.
+
+Open:
+- Scan chain stitching, the clock tree, hold repair, routing, GDS and the
+  whole sign-off run. Until then the scan inputs are tied low in the netlist.
+- Mutant survivors: the clamped area's least significant bit in the scorer
+  (stuck at 0), bit 1 of the depth minimum's compare in the raster, and the
+  input register's clock-gate enable forced on. The first two need sharper
+  bench cases. The third only clocks the input register in cycles whose data
+  no unit reads.
+- `RASTER_WIDTH` = 8 is not run by the committed bench.
+- The RTL is not frozen.
+
+## Running it
+
+The test command, also run by `.ci/run`:
+
+```
+make ci
+```
+
+It runs the sign-off checks `lock`, `design` and `bench`, the mutants, the
+four-state reset run in Icarus, the flow through placement with its checks,
+the floorplan check, and the early sign-off run on the placed database. The
+flow stops on an unconstrained endpoint, a constraint that matches nothing,
+an illegal macro or an unconnected supply. Single stages are `make synth`,
+`floorplan`, `pdn`, `place`, `check-floorplan`, `bench`, `mutants`,
+`reset-x` and `early`. Build products go to `build/`.
+
+Tools needed, all used where they are installed:
+- `signoff`, the sign-off command of this machine. Only its SIGNOFF PASS
+  counts as signed off, and the design is not signed off yet.
+- Yosys with `read_slang`, OpenROAD, Verilator 5, Icarus Verilog, `jq`,
+  Python 3 and GNU make.
+- OpenROAD-flow-scripts' ASAP7 platform under `$FLOW_HOME`, read in place.
+
+## Layout of the repository
+
+| Path | Contents |
+|---|---|
+| `rtl/` | SystemVerilog, one module per file |
+| `tb/` | reference model and top-level testbench |
+| `tests/models/` | behavioural models of the three SRAM macros |
+| `tests/reset_x/` | four-state reset run in Icarus |
+| `constraints/` | SDC for `func`, `shift`, and the flow's optimisation |
+| `flow/` | Yosys and OpenROAD scripts, one per stage |
+| `scripts/` | outline sizing, SLVT share and floorplan checks |
+| `signoff/` | sign-off configuration and the locked limits |
+| `doc/` | specification, plan and review table |
+| `runs/` | table of runs, run records and the layout picture |
