@@ -22,12 +22,16 @@ TIME = /usr/bin/time -f "$(1): %e s, %M kB peak" -o $(LOGS)/$(1).time
 FLOW_COMMON := flow/common.tcl flow/libraries.tcl
 SDC := constraints/hayange_dpp_flow.sdc constraints/hayange_dpp_func.sdc constraints/hayange_dpp_shift.sdc
 
-.PHONY: synth floorplan pdn place outline check-floorplan FORCE
+.PHONY: synth floorplan pdn place scan cts route gds outline check-floorplan FORCE
 
 synth: $(FLOW_DIR)/1_synth.v
 floorplan: $(FLOW_DIR)/2_floorplan.odb
 pdn: $(FLOW_DIR)/3_pdn.odb
 place: $(REPORTS)/4_place_func_summary.rpt $(REPORTS)/4_place_shift_summary.rpt $(REPORTS)/4_place_slvt.rpt
+scan: $(FLOW_DIR)/4_scan.odb
+cts: $(FLOW_DIR)/5_cts.odb $(REPORTS)/5_cts_clock.rpt
+route: $(FLOW_DIR)/6_route.odb
+gds: $(FLOW_DIR)/6_final.gds
 
 # CONTENT STAMPS
 # A stamp is rewritten only when the hashes of its stage's inputs change, so
@@ -53,6 +57,18 @@ $(STAMPS)/place: $(FLOW_DIR)/3_pdn.odb FORCE
 
 $(STAMPS)/report: $(FLOW_DIR)/4_place.odb FORCE
 	$(call stamp,$< flow/report.tcl $(FLOW_COMMON) $(SDC))
+
+$(STAMPS)/scan: $(FLOW_DIR)/4_place.odb FORCE
+	$(call stamp,$< flow/scan.tcl scripts/scan_chains.tcl $(FLOW_COMMON) $(SDC))
+
+$(STAMPS)/cts: $(FLOW_DIR)/4_scan.odb FORCE
+	$(call stamp,$< flow/cts.tcl flow/corners.tcl $(FLOW_COMMON) $(SDC))
+
+$(STAMPS)/route: $(FLOW_DIR)/5_cts.odb FORCE
+	$(call stamp,$< flow/route.tcl flow/corners.tcl scripts/scan_chains.tcl $(FLOW_COMMON) $(SDC))
+
+$(STAMPS)/gds: $(FLOW_DIR)/6_route.odb FORCE
+	$(call stamp,$< flow/gds.tcl flow/gds.py)
 
 # SYNTHESIS
 $(FLOW_DIR)/1_synth.v: $(STAMPS)/synth
@@ -89,6 +105,30 @@ $(REPORTS)/4_place_slvt.rpt: $(STAMPS)/report
 	$(OPENROAD) -db $(FLOW_DIR)/4_place.odb scripts/slvt_share.tcl | grep '^SLVT share' | tee $@.new
 	@mv $@.new $@
 
+# SCAN CHAINS
+$(FLOW_DIR)/4_scan.odb: $(STAMPS)/scan
+	$(call TIME,4_scan) $(OPENROAD) flow/scan.tcl > $(LOGS)/4_scan.log
+	@cat $(LOGS)/4_scan.time
+	@head -9 $(REPORTS)/scan_chains.txt
+
+# CLOCK TREE
+$(FLOW_DIR)/5_cts.odb: $(STAMPS)/cts
+	$(call TIME,5_cts) $(OPENROAD) flow/cts.tcl > $(LOGS)/5_cts.log
+	@cat $(LOGS)/5_cts.time
+
+$(REPORTS)/5_cts_clock.rpt: $(FLOW_DIR)/5_cts.odb scripts/clock_report.tcl
+	$(OPENROAD) -db $< scripts/clock_report.tcl | tee $@.new
+	@mv $@.new $@
+
+# ROUTING AND GDS
+$(FLOW_DIR)/6_route.odb: $(STAMPS)/route
+	$(call TIME,6_route) $(OPENROAD) flow/route.tcl > $(LOGS)/6_route.log
+	@cat $(LOGS)/6_route.time
+
+$(FLOW_DIR)/6_final.gds: $(STAMPS)/gds
+	$(call TIME,6_gds) $(OPENROAD) flow/gds.tcl > $(LOGS)/6_gds.log
+	@cat $(LOGS)/6_gds.time
+
 # CHECKS
 check-floorplan: $(FLOW_DIR)/4_place.odb
 	$(OPENROAD) -db $< scripts/check_floorplan.tcl
@@ -101,7 +141,7 @@ CI_DIR := build/ci
 .PHONY: bench mutants reset-x early ci
 
 bench:
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench --out $(CI_DIR)/bench
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage --out $(CI_DIR)/bench
 
 mutants:
 	signoff run $(SIGNOFF_CONFIG) --only mutants -j 8 --out $(CI_DIR)/mutants

@@ -35,6 +35,7 @@ every slack that involves a macro is an estimate.
 | Cells | about 50,000 | 42,921 synthesized, 52,509 placed with taps | run 3 |
 | SLVT share | at most 32% | 0.0% | run 3 |
 | Outline | 1.6:1, 52% | 272.592 x 170.370 µm, 0.521 | `flow/outline.tcl` |
+| Line and branch coverage | 90% | 100% and 100% | `make bench` |
 | Mutants | sign-off bars | pass (3 survivors listed below) | `make mutants` |
 | Reset with four-state values | no unknown control output | pass | `tests/reset_x` |
 | Hold, clock tree, routing, DRC, LVS, IR | sign-off | not run yet | |
@@ -50,8 +51,8 @@ Closed:
 - The RTL of every unit and all twenty macros at full size, with their
   behavioural models in `tests/models/`.
 - The reference model and the self-checking testbench with twelve runs, all
-  passing. Line and branch coverage of the twelve runs was 100% in a trial
-  run of sign-off's coverage check, which is not yet in CI.
+  passing, with 100% of lines (403) and of branches (137) covered by
+  sign-off's coverage check, which CI runs.
 - Constraints for `func` and `shift`, and the flow through synthesis,
   floorplan, power grid and placement, with the placed design inside the
   placed-timing bar.
@@ -75,7 +76,7 @@ The test command, also run by `.ci/run`:
 make ci
 ```
 
-It runs the sign-off checks `lock`, `design` and `bench`, the mutants, the
+It runs the sign-off checks `lock`, `design`, `bench` and `coverage`, the mutants, the
 four-state reset run in Icarus, the flow through placement with its checks,
 the floorplan check, and the early sign-off run on the placed database. The
 flow stops on an unconstrained endpoint, a constraint that matches nothing,
