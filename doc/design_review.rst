@@ -10,8 +10,7 @@ RTL was written. A second reading of the plan added P1 and P2. Severity S is
 serious and M minor.
 
 The "covered by" column names the testbench run (``+test=NAME`` in
-``design.json``) or the flow run that shows the case. Its status is kept in
-the README's table of results.
+``design.json``) or the flow run that shows the case.
 
 .. list-table::
    :header-rows: 1
@@ -56,7 +55,8 @@ the README's table of results.
      - A plain-flop synchronizer for both edges. ``tiler_ready`` and
        ``verdict_valid`` are ANDed with the synchronized reset, so no
        transfer completes while the logic is in reset.
-     - ``reset_streams`` (reset in mid-traffic on each stream, no handshake
+     - ``reset_mid`` (reset in mid-traffic on each stream and in CLEAR and
+       RASTER, no handshake
        in any reset cycle, an access in the first cycle after reset).
    * - R4
      - S
@@ -68,7 +68,7 @@ the README's table of results.
      - The raster pass ends when its last depth write has been captured.
        The build drain includes the record write. The pass length is stated
        as 64 / ``RASTER_WIDTH`` cycles per bin plus the raster latency.
-     - ``bin_count`` (count 1 and count 512, a test pair to the last rastered
+     - ``edges`` (count 1 and count 512, a test pair to the last rastered
        bin in the first cycle that ``tiler_ready`` allows, over an older map).
    * - R5
      - S
@@ -97,7 +97,7 @@ the README's table of results.
      - One map-valid flag, cleared by reset and BUILD_BEGIN, set when the
        raster pass ends, and ANDed into every cull. BUILD_END outside BUILD
        is ignored.
-     - ``config`` (a frame with BUILD_END missing, a reset in mid-BUILD
+     - ``config`` (TEST_BEGIN in BUILD with no map, a reset in mid-BUILD
        followed by BUILD_END).
    * - R8
      - M
@@ -137,3 +137,20 @@ the README's table of results.
      - ``backpressure`` (random ``verdict_ready``, a model of the writer's
        seven-deep delay line that fails on an eighth pair, full rate checked
        with ``verdict_ready`` high); ``workload`` (test rate 100).
+
+Status
+------
+
+============ ================================================================
+Rows         Status
+============ ================================================================
+R1, R3, R4,  Pass. The named runs pass in ``make bench``, and
+R6, R7, P1,  ``tests/reset_x`` passes.
+P2, R2
+R5           Pass at placement: worst setup slack +44.5 ps at SS (run 3 in
+             ``runs/``). Routed timing is not yet run.
+R8           Not run. The clock tree has not been built.
+============ ================================================================
+
+For R2 the gate-level runs from random starts belong to the whole sign-off
+run, which has not been made.
