@@ -1,0 +1,60 @@
+Project checks seen to fail
+===========================
+
+Each check that the project writes was run once on a bad input and seen to
+fail. The bad inputs were throwaway copies under ``build/`` and are not kept.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 45 30
+
+   * - Check
+     - Bad input
+     - Seen
+   * - Testbench (twelve runs)
+     - A behavioural stand-in of the block with one of 14 faults at a time:
+       a wrong cull in one bin, rows wrapping at 64, reserved bits decoded,
+       wrong verdict data, an eighth pair accepted, ready high after a
+       packet, the verdict FIFO kept through reset, map-valid and
+       configuration kept through reset, BUILD_BEGIN with count 0 accepted,
+       a raster faster than 4 cycles per bin, ties to the highest slot,
+       equal scores replacing, latency 8, stalls in BUILD
+     - every fault failed at least one run, and the stand-in without a
+       fault passed
+   * - Forwarding checks in ``forward``
+     - the bench's own patterns replayed with no forward, one-ahead only,
+       the older forward winning, and a forward matched on the bank alone
+     - the run fails if any such fault would go unseen
+   * - Division self-check in ``geometry``
+     - a floor in place of a ceiling for the reciprocal
+     - ``BENCH FAIL reciprocal division misses floor(i / W) in 1058 cases``
+   * - ``tests/reset_x``
+     - an unreset verdict flop, an X verdict bit, a missing kit model, a
+       missing bench file, and the raster before its Icarus fix
+     - ``verdict_valid unknown``, ``verdict_data unknown``, a one-line
+       failure for each missing file, ``compile error``
+   * - ``scripts/check_floorplan.tcl``
+     - a database with one occluder macro re-oriented and ``tiler_data[5]``
+       moved to the east edge; no database open
+     - 4 FAIL items and exit 1; ``FAIL unreadable`` and exit 2
+   * - Flow: unconstrained endpoint
+     - an SDC without the ``tiler_ready`` output delay
+     - placement stops, ``check_setup`` not clean
+   * - Flow: constraint that matches nothing
+     - ``verdict_dat*x`` in the SDC
+     - STA-0366 turned into an error, flow stops
+   * - Flow: illegal macro
+     - a grid database with one macro overlapping another, one off the
+       placement grid, one outside the core
+     - ``flow/place.tcl`` stops in each case
+   * - Flow: unconnected supply
+     - a flop with its VDD pin disconnected; VDD's M8 to M9 vias removed
+     - ``flow/place.tcl`` stops; PSM-0069 from ``check_power_grid``
+   * - ``scripts/slvt_share.tcl``
+     - a netlist with half its cells swapped to SLVT
+     - 50.3%, FAIL, exit 1
+   * - RTL assertions (tester row, verdict count and FIFO, control packet
+       order, rank forward)
+     - unit benches driving the violating case (floor reciprocal, an eighth
+       pair, a word behind a packet, a missing two-ahead forward)
+     - each assertion fired
