@@ -119,12 +119,20 @@ package dpp_model_pkg;
     return z;
   endfunction
 
-  function automatic logic [15:0] score(word_t w);
+  function automatic longint clamped_area(word_t w);
     /* verilator no_inline_task */
     longint area = doubled_area(w) >> 9;
-    longint nearness = 65535 - longint'(zfar_of(w));
-    if (area > 4096) area = 4096;
-    return 16'((area * nearness) >> 12);
+    return area > 4096 ? 4096 : area;
+  endfunction
+
+  function automatic logic [15:0] area_score(longint area, logic [15:0] zfar);
+    /* verilator no_inline_task */
+    return 16'((area * (65535 - longint'(zfar))) >> 12);
+  endfunction
+
+  function automatic logic [15:0] score(word_t w);
+    /* verilator no_inline_task */
+    return area_score(clamped_area(w), zfar_of(w));
   endfunction
 
   // RANKED LIST

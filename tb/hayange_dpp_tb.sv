@@ -245,6 +245,11 @@ module hayange_dpp_tb;
       return triangle(left, top, left + 512, top, left, top + 512, zfar, zfar, zfar, bin, 1'b1, chance(50));
     endfunction
 
+    // Legs of 512 and area units give exactly area pixels.
+    function word_t area_triangle(int bin, longint left, longint top, int area, logic [15:0] zfar);
+      return triangle(left, top, left + 512, top, left, top + area, zfar, zfar, zfar, bin, 1'b1, chance(50));
+    endfunction
+
     function logic [15:0] zfar_for_score(int value);
       return 16'(65535 - 8 * value);
     endfunction
@@ -425,6 +430,7 @@ module hayange_dpp_tb;
   endclass
 
   stimulus stim;
+  stimulus noise;
 
   // SCOREBOARD
   typedef struct packed {
@@ -658,9 +664,11 @@ module hayange_dpp_tb;
 
   always @(negedge clk) if (started) judge_cycle();
 
+  // Garbage is driven whenever valid is low, because the word need only be held while valid is high.
   task automatic step();
     @(negedge clk);
     #(period_ns / 4.0);
+    if (!tiler_valid) tiler_data = noise.random_word();
   endtask
 
   // SCENARIOS
@@ -671,6 +679,7 @@ module hayange_dpp_tb;
     int     stream_position;
     int     next_block [MAX_BINS];
     bit     fault_exposed [5];
+    int     packet_gap_percent;
 
     function new();
       stop_edge = 64'h7FFF_FFFF_FFFF_FFFF;
@@ -678,6 +687,7 @@ module hayange_dpp_tb;
       stream_position = 0;
       foreach (next_block[k]) next_block[k] = 0;
       foreach (fault_exposed[k]) fault_exposed[k] = 1'b0;
+      packet_gap_percent = 0;
     endfunction
 
     // STREAM HELPERS
@@ -697,6 +707,8 @@ module hayange_dpp_tb;
         step();
         if (edge_count >= stop_edge) stopped = 1'b1;
       end while (!last_accept && !stopped);
+      if (last_accept && word[CONFIG_BIT] && packet_gap_percent > 0 && stim.chance(packet_gap_percent))
+        idle(stim.random_range(1, 6));
     endtask
 
     task send_stream(int gap_percent);
@@ -935,6 +947,193 @@ module hayange_dpp_tb;
       for (int k = 0; k < 11; k++) stim.push_probes(sequence_bins[k], 16);
       send_stream(0);
       send(packet(OP_TEST_END));
+
+      test_area_bit();
+    endtask
+
+    // AREA LSB
+    // Four incumbents beside the bin cover none of its blocks and the challenger covers
+    // some. Its zfar is picked so that an area without its LSB reverses the entry.
+    task area_case(int bin, int incumbent_area, logic [15:0] incumbent_zfar, int challenger_area);
+      int          gx = global_column(bin, stim.gen_width, stim.gen_phase);
+      int          gy = local_row(bin, stim.gen_width);
+      int          block = stim.random_range(0, 15);
+      int          start = stim.random_range(0, 65534);
+      longint      kept = incumbent_area > 4096 ? 4096 : incumbent_area;
+      longint      offered = challenger_area > 4096 ? 4096 : challenger_area;
+      logic [15:0] held = area_score(kept, incumbent_zfar);
+      logic [15:0] held_even = area_score(kept & ~64'd1, incumbent_zfar);
+      logic [15:0] zfar;
+      bit          found = 1'b0;
+      bit          enters;
+      word_t       word;
+
+      for (int k = 0; k < 65535 && !found; k++) begin
+        zfar = 16'((start + k) % 65535);
+        found = (area_score(offered, zfar) > held) != (area_score(offered & ~64'd1, zfar) > held_even);
+      end
+      if (!found)
+        fail($sformatf("no zfar lets the area LSB decide between %0d and %0d px", incumbent_area, challenger_area));
+
+      repeat (4) begin
+        word = stim.area_triangle(bin, stim.origin_x(bin) + 1024 + 16 * stim.random_range(1, 16),
+                                  stim.origin_y(bin) + 16 * stim.random_range(0, 63), incumbent_area, incumbent_zfar);
+        if (clamped_area(word) != kept || coverage(record_of(word), gx, gy) != 0)
+          fail($sformatf("incumbent of bin %0d has the wrong area or covers a block", bin));
+        send(word);
+      end
+      word = stim.area_triangle(bin, stim.origin_x(bin) + 256 * (block % 4), stim.origin_y(bin) + 256 * (block / 4),
+                                challenger_area, zfar);
+      if (clamped_area(word) != offered || coverage(record_of(word), gx, gy) == 0)
+        fail($sformatf("challenger of bin %0d has the wrong area or covers no block", bin));
+      enters = score(word) > held;
+      send(word);
+      if ((model.records[bin][111:0] == record_of(word)) != enters)
+        fail($sformatf("model and area case disagree in bin %0d", bin));
+    endtask
+
+    task test_area_bit();
+      int incumbent_area [$];
+      int incumbent_zfar [$];
+      int challenger_area [$];
+      int odd;
+
+      // near the clamp
+      incumbent_area = '{4094, 4094, 4095, 4095, 4095, 6000};
+      incumbent_zfar = '{0, stim.random_range(1, 64), stim.random_range(1, 16), stim.random_range(17, 200), 0,
+                         stim.random_range(50, 400)};
+      challenger_area = '{4095, 4095, 4094, 4094, 5000, 4095};
+
+      // small odd incumbents against a clamped challenger
+      for (int area = 1; area < 9; area += 2) begin
+        incumbent_area.push_back(area);
+        incumbent_zfar.push_back(area < 5 ? 0 : stim.random_range(0, 8000));
+        challenger_area.push_back(4096);
+      end
+
+      // odd and even in mid range, both ways
+      repeat (3) begin
+        odd = 2 * stim.random_range(256, 2047) + 1;
+        incumbent_area.push_back(odd - 1);
+        incumbent_zfar.push_back(stim.random_range(0, 8000));
+        challenger_area.push_back(odd);
+        incumbent_area.push_back(odd);
+        incumbent_zfar.push_back(stim.random_range(0, 8000));
+        challenger_area.push_back(odd - 1);
+      end
+
+      begin_frame(incumbent_area.size(), 8, stim.random_range(0, 1) == 1);
+      foreach (incumbent_area[k]) area_case(k, incumbent_area[k], 16'(incumbent_zfar[k]), challenger_area[k]);
+      send(packet(OP_BUILD_END));
+      send(packet(OP_TEST_BEGIN));
+      stim.stream.delete();
+      foreach (incumbent_area[k]) stim.push_probes(k, 16);
+      send_stream(0);
+      send(packet(OP_TEST_END));
+    endtask
+
+    // DEPTH MINIMUM
+    // Replays a block's running minimum over its covering slots with one bit of the
+    // running value inverted in the compare, as a faulty comparator would see it.
+    function logic [15:0] replay_minimum(logic [15:0] zfars [4], int count, int fault_bit, bit reverse);
+      logic [15:0] running = FAR;
+      logic [15:0] seen;
+      logic [15:0] zfar;
+      for (int k = 0; k < count; k++) begin
+        zfar = zfars[reverse ? count - 1 - k : k];
+        seen = fault_bit < 0 ? running : running ^ (16'd1 << fault_bit);
+        if (zfar < seen) running = zfar;
+      end
+      return running;
+    endfunction
+
+    task occlude_bin(int bin, logic [15:0] zfars [4], int blocks [4], int count);
+      for (int k = 0; k < count; k++)
+        stim.stream.push_back(blocks[k] < 0 ? stim.cover_pair(bin, zfars[k]) : stim.block_occluder(bin, blocks[k], zfars[k]));
+    endtask
+
+    task test_depth_minimum();
+      logic [15:0] zfars [4];
+      int          blocks [4];
+      int          used_bins = 0;
+      int          count;
+      logic [15:0] running;
+      logic [15:0] next;
+      logic [15:0] base;
+      logic [15:0] covering [4];
+      logic [15:0] covered;
+      int          covers;
+      bit          exposed [2][16][16];
+      int          gaps = 0;
+
+      stim.gen_width = 16;
+      stim.gen_phase = stim.random_range(0, 1) == 1;
+      stim.stream.delete();
+      foreach (blocks[k]) blocks[k] = -1;
+
+      // a pair of full covers for every bit and sense, in both slot orders
+      for (int bit_index = 0; bit_index < 16; bit_index++)
+        for (int sense = 0; sense < 2; sense++) begin
+          if (bit_index == 0 && sense == 0) continue;
+          do begin
+            running = 16'(stim.random_bits());
+            running[bit_index] = sense[0];
+            if (sense == 1) next = running - 16'(1 + stim.random_below(32'd1 << bit_index));
+            else next = running + 16'(1 + stim.random_below((32'd1 << bit_index) - 1));
+          end while (running == FAR || next == FAR || (sense == 0 && next < running));
+          zfars = '{running, next, 16'd0, 16'd0};
+          occlude_bin(used_bins++, zfars, blocks, 2);
+          zfars = '{next, running, 16'd0, 16'd0};
+          occlude_bin(used_bins++, zfars, blocks, 2);
+        end
+
+      // two to four occluders a few units apart, over the bin or one block
+      repeat (48) begin
+        count = stim.random_range(2, 4);
+        base = 16'(stim.random_range(16'h0100, 16'hF000));
+        covers = stim.random_range(0, 15);
+        for (int k = 0; k < 4; k++) begin
+          zfars[k] = base + 16'(stim.random_range(0, 15));
+          blocks[k] = stim.chance(40) ? -1 : stim.chance(50) ? covers : stim.random_range(0, 15);
+        end
+        occlude_bin(used_bins++, zfars, blocks, count);
+      end
+      foreach (blocks[k]) blocks[k] = -1;
+
+      // just short of the far plane
+      for (int k = 0; k < 4; k++) begin
+        zfars = '{FAR - 16'(stim.random_range(1, 15)), FAR - 16'(stim.random_range(1, 15)), 16'd0, 16'd0};
+        occlude_bin(used_bins++, zfars, blocks, 1 + k % 2);
+      end
+
+      begin_frame(used_bins, 16, stim.gen_phase);
+      send_stream(0);
+      send(packet(OP_BUILD_END));
+
+      for (int bin = 0; bin < used_bins; bin++)
+        for (int block = 0; block < 16; block++) begin
+          count = 0;
+          for (int slot = 0; slot < 4; slot++) begin
+            covered = coverage(model.records[bin][112*slot +: 112], model.column(bin), model.row(bin));
+            if (model.scores[bin][16*slot +: 16] != 0 && covered[block])
+              covering[count++] = model.records[bin][112*slot+96 +: 16];
+          end
+          if (replay_minimum(covering, count, -1, 1'b0) != model.depths[bin][16*block +: 16])
+            fail($sformatf("depth replay disagrees with the model in bin %0d block %0d", bin, block));
+          for (int order = 0; order < 2; order++)
+            for (int fault_bit = 0; fault_bit < 16; fault_bit++)
+              if (replay_minimum(covering, count, fault_bit, order[0]) != model.depths[bin][16*block +: 16])
+                exposed[order][block][fault_bit] = 1'b1;
+        end
+      foreach (exposed[order, block, fault_bit])
+        if (!exposed[order][block][fault_bit]) gaps++;
+      if (gaps > 0) fail($sformatf("%0d depth-minimum faults are exposed by no bin", gaps));
+
+      send(packet(OP_TEST_BEGIN));
+      stim.stream.delete();
+      for (int bin = 0; bin < used_bins; bin++) stim.push_probes(bin, 16);
+      send_stream(0);
+      send(packet(OP_TEST_END));
     endtask
 
     // BACKPRESSURE
@@ -1052,6 +1251,7 @@ module hayange_dpp_tb;
     endtask
 
     task test_reset_min();
+      packet_gap_percent = 30;
       ready_mode = READY_RANDOM;
       ready_percent = stim.random_range(40, 100);
       random_session(edge_count + stim.random_range(200, 3000));
@@ -1062,6 +1262,7 @@ module hayange_dpp_tb;
     endtask
 
     task test_random();
+      packet_gap_percent = 30;
       repeat (3) begin
         ready_mode = READY_RANDOM;
         ready_percent = stim.random_range(20, 100);
@@ -1082,6 +1283,7 @@ module hayange_dpp_tb;
       word_t ignored [$];
       int    culled_before;
 
+      packet_gap_percent = 50;
       ignored.push_back(build_begin(0, 8, 1'b0));
       ignored.push_back(build_begin(513, 8, 1'b0));
       ignored.push_back(build_begin(1023, 8, 1'b1));
@@ -1240,6 +1442,8 @@ module hayange_dpp_tb;
       stim.push_probes(510, 16);
       send_stream(0);
       send(packet(OP_TEST_END));
+
+      test_depth_minimum();
     endtask
 
     // GEOMETRY
@@ -1330,6 +1534,7 @@ module hayange_dpp_tb;
     model = new();
     model.reset();
     stim = new(seed, model);
+    noise = new(seed + 7919, model);
     run = new();
 
     edge_count = 0;
