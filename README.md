@@ -36,7 +36,7 @@ every slack that involves a macro is an estimate.
 | SLVT share | at most 32% | 0.0% | run 3 |
 | Outline | 1.6:1, 52% | 272.592 x 170.370 µm, 0.521 | `flow/outline.tcl` |
 | Line and branch coverage | 90% | 100% and 100% | `make bench` |
-| Mutants | sign-off bars | pass (3 survivors listed below) | `make mutants` |
+| Mutants | 26 of 30, 14 of 20 | 30 of 30, 19 of 20 | `make mutants` |
 | Reset with four-state values | no unknown control output | pass | `tests/reset_x` |
 | Hold, clock tree, routing, DRC, LVS, IR | sign-off | not run yet | |
 
@@ -60,11 +60,12 @@ Closed:
 Open:
 - Scan chain stitching, the clock tree, hold repair, routing, GDS and the
   whole sign-off run. Until then the scan inputs are tied low in the netlist.
-- Mutant survivors: the clamped area's least significant bit in the scorer
-  (stuck at 0), bit 1 of the depth minimum's compare in the raster, and the
-  input register's clock-gate enable forced on. The first two need sharper
-  bench cases. The third only clocks the input register in cycles whose data
-  no unit reads.
+- One mutant survives: the input register's clock-gate enable forced on
+  (`rtl/dpp_input.sv`). It only loads the register in cycles whose data no
+  unit reads, and the bench drives garbage on `tiler_data` whenever
+  `tiler_valid` is low without catching it. Sign-off's proof of that did not
+  finish, so it is listed as a survivor. The draws catch 30 of 30 over all
+  modules and 19 of 20 in control logic.
 - `RASTER_WIDTH` = 8 is not run by the committed bench.
 - The RTL is not frozen.
 
