@@ -235,15 +235,15 @@ Sizes
 -----
 
 ``RASTER_WIDTH`` sets the number of blocks evaluated per raster cycle. We
-synthesized the full block at both values with the project flow
-(``make synth``, slow-corner LVT, scan flops in):
+synthesized the full block at both values from the same RTL with the project
+flow (``make synth``, slow-corner LVT, scan flops in):
 
-============== =========== ======= ===== ========== ============
+============== =========== ======= ===== ========== ================
 RASTER_WIDTH   Logic cells Buffers Ties  All cells  Area (µm²)
-============== =========== ======= ===== ========== ============
-16             35,856      2,928   4,137 42,921     22,829
-8              29,166      2,212   4,040 35,418     21,984
-============== =========== ======= ===== ========== ============
+============== =========== ======= ===== ========== ================
+16             35,054      2,754   4,137 41,945     22,708
+8              29,674      2,338   4,040 36,052     22,043
+============== =========== ======= ===== ========== ================
 
 The areas include the 17,977 µm² of macros. Width 16 comes nearer the planned
 50,000 cells and keeps the raster at 4 cycles per bin, so ``RASTER_WIDTH`` is

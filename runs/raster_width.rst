@@ -1,14 +1,17 @@
 Raster width from the first synthesis
 =====================================
 
-``RASTER_WIDTH`` may be 8 or 16. Both were synthesized from the same RTL with
-``make synth`` (``RASTER_WIDTH=8`` in a separate build folder for the second):
+``RASTER_WIDTH`` may be 8 or 16. The first synthesis of the full RTL, at
+width 16, gave 42,921 cells (35,856 logic cells, 2,928 buffers and 4,137 ties)
+and 5,217 µm² of standard cells, which sized the outline. Both widths were
+then synthesized from the RTL of commit 44bca3e with ``make synth``
+(``RASTER_WIDTH=8`` in a separate build folder for the second):
 
 ============== =========== ======= ===== ========== ================
 RASTER_WIDTH   Logic cells Buffers Ties  All cells  Area incl. macros
 ============== =========== ======= ===== ========== ================
-16             35,856      2,928   4,137 42,921     22,829 µm²
-8              29,166      2,212   4,040 35,418     21,984 µm²
+16             35,054      2,754   4,137 41,945     22,708 µm²
+8              29,674      2,338   4,040 36,052     22,043 µm²
 ============== =========== ======= ===== ========== ================
 
 The planned size is about 50,000 cells, so width 16 is the nearer. It also

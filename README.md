@@ -32,7 +32,7 @@ every slack that involves a macro is an estimate.
 | Test rate | 100 pairs per 100 cycles | 100 | bench `workload` |
 | Verdict latency | at most 7 cycles | 5 | bench `workload` |
 | Raster cycles per bin | 64 / `RASTER_WIDTH` = 4 | 4 | bench `workload` |
-| Cells | about 50,000 | 42,921 synthesized, 52,509 placed with taps | run 3 |
+| Cells | about 50,000 | 41,945 synthesized, 52,509 placed with taps | run 3 |
 | SLVT share | at most 32% | 0.0% | run 3 |
 | Outline | 1.6:1, 52% | 272.592 x 170.370 µm, 0.521 | `flow/outline.tcl` |
 | Line and branch coverage | 90% | 100% and 100% | `make bench` |
@@ -40,7 +40,8 @@ every slack that involves a macro is an estimate.
 | Reset with four-state values | no unknown control output | pass | `tests/reset_x` |
 | Hold, clock tree, routing, DRC, LVS, IR | sign-off | not run yet | |
 
-`RASTER_WIDTH` is 16. Width 16 gave 42,921 cells and width 8 gave 35,418,
+`RASTER_WIDTH` is 16. On the same RTL width 16 gave 41,945 cells and width 8
+gave 36,052,
 so 16 is the nearer to the planned size (`runs/raster_width.rst`).
 
 ## What is closed and what is open
