@@ -30,7 +30,7 @@ pdn: $(FLOW_DIR)/3_pdn.odb
 place: $(REPORTS)/4_place_func_summary.rpt $(REPORTS)/4_place_shift_summary.rpt $(REPORTS)/4_place_slvt.rpt
 scan: $(FLOW_DIR)/4_scan.odb
 cts: $(FLOW_DIR)/5_cts.odb $(REPORTS)/5_cts_clock.rpt
-route: $(FLOW_DIR)/6_route.odb
+route: $(FLOW_DIR)/6_route.odb $(REPORTS)/6_route_summary.rpt
 gds: $(FLOW_DIR)/6_final.gds
 
 # CONTENT STAMPS
@@ -65,7 +65,7 @@ $(STAMPS)/cts: $(FLOW_DIR)/4_scan.odb FORCE
 	$(call stamp,$< flow/cts.tcl flow/corners.tcl $(FLOW_COMMON) $(SDC))
 
 $(STAMPS)/route: $(FLOW_DIR)/5_cts.odb FORCE
-	$(call stamp,$< flow/route.tcl flow/corners.tcl scripts/scan_chains.tcl $(FLOW_COMMON) $(SDC))
+	$(call stamp,$< flow/route.tcl flow/corners.tcl $(FLOW_COMMON) $(SDC))
 
 $(STAMPS)/gds: $(FLOW_DIR)/6_route.odb FORCE
 	$(call stamp,$< flow/gds.tcl flow/gds.py)
@@ -116,14 +116,20 @@ $(FLOW_DIR)/5_cts.odb: $(STAMPS)/cts
 	$(call TIME,5_cts) $(OPENROAD) flow/cts.tcl > $(LOGS)/5_cts.log
 	@cat $(LOGS)/5_cts.time
 
-$(REPORTS)/5_cts_clock.rpt: $(FLOW_DIR)/5_cts.odb scripts/clock_report.tcl
-	$(OPENROAD) -db $< scripts/clock_report.tcl | tee $@.new
+$(REPORTS)/5_cts_clock.rpt: $(FLOW_DIR)/5_cts.odb scripts/clock_report.tcl flow/corners.tcl
+	{ env CORNER=slow DB=$< $(OPENROAD) scripts/clock_report.tcl; \
+	  env CORNER=fast DB=$< $(OPENROAD) scripts/clock_report.tcl; } | grep -v STA-1212 | tee $@.new
 	@mv $@.new $@
 
 # ROUTING AND GDS
 $(FLOW_DIR)/6_route.odb: $(STAMPS)/route
 	$(call TIME,6_route) $(OPENROAD) flow/route.tcl > $(LOGS)/6_route.log
 	@cat $(LOGS)/6_route.time
+
+$(REPORTS)/6_route_summary.rpt: $(FLOW_DIR)/6_route.odb flow/route_report.tcl scripts/scan_chains.tcl flow/corners.tcl
+	$(call TIME,6_route_report) $(OPENROAD) flow/route_report.tcl > $(LOGS)/6_route_report.log
+	@cat $(LOGS)/6_route_report.time
+	@cat $@
 
 $(FLOW_DIR)/6_final.gds: $(STAMPS)/gds
 	$(call TIME,6_gds) $(OPENROAD) flow/gds.tcl > $(LOGS)/6_gds.log

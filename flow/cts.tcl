@@ -1,0 +1,207 @@
+source flow/common.tcl
+source flow/corners.tcl
+set_thread_count 8
+set flow_dir $::env(FLOW_DIR)
+
+read_db $flow_dir/4_scan.odb
+source $platform/setRC.tcl
+set_layer_rc -layer M8 -resistance 8.4e-3 -capacitance 1e-10
+set_layer_rc -layer M9 -resistance 8.9e-3 -capacitance 1e-10
+read_constraints constraints/hayange_dpp_flow.sdc
+set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* *_ASAP7_75t_R ICG* DFF* SDF*_SL SDFL* DHL* DLL*}
+set slvt_cells [get_lib_cells *_ASAP7_75t_SL]
+set_dont_use $slvt_cells
+
+# The platform's clock wire estimate is 51 ohm/um. The tree is routed on
+# M4 to M7, so M5 is the better estimate.
+set_wire_rc -clock -layer M5
+
+# MACRO CLOCK PINS
+# The tree builder would put the SRAMs on a macro tree of their own, which
+# clocks them far ahead of the flops. Their clock pins are taken off clk here
+# and hung on the register tree once it is built.
+set block [ord::get_db_block]
+set macro_pins {}
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} continue
+  set pins {}
+  foreach iterm [$inst getITerms] {
+    if {[[$iterm getMTerm] getName] ni {clk rclk wclk}} continue
+    if {[$iterm getNet] eq "NULL" || [[$iterm getNet] getName] ne "clk"} {
+      error "[$inst getName]/[[$iterm getMTerm] getName] is not on clk"
+    }
+    $iterm disconnect
+    lappend pins $iterm
+  }
+  lappend macro_pins [list $inst $pins]
+}
+puts "Macro clock pins off the tree: [llength $macro_pins] macros"
+
+# TREE
+# Non-default rules are left off, since repair_timing after a tree built
+# with them can stop with ODB-0445.
+clock_tree_synthesis -root_buf BUFx12_ASAP7_75t_L -buf_list {BUFx12_ASAP7_75t_L} \
+  -sink_clustering_enable -apply_ndr none
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+# REGISTER ARRIVALS
+proc register_mean {} {
+  set arrivals {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[string match SDF* [[$inst getMaster] getName]]} {
+      lappend arrivals [get_property [get_pins [$inst getName]/CLK] arrival_max_rise]
+    }
+  }
+  return [list [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}] \
+    [tcl::mathfunc::min {*}$arrivals] [tcl::mathfunc::max {*}$arrivals]]
+}
+lassign [register_mean] mean first last
+puts [format "Register clock arrival at the slow corner: mean %.1f ps, %.1f to %.1f ps" $mean $first $last]
+
+# TREE TAPS
+# Every buffer output on the ungated part of the tree, with its place and
+# its arrival at the slow corner.
+set taps {}
+set queue [list [$block findNet clk]]
+while {[llength $queue]} {
+  set net [lindex $queue 0]
+  set queue [lrange $queue 1 end]
+  foreach iterm [$net getITerms] {
+    if {[$iterm getIoType] ne "INPUT"} continue
+    set inst [$iterm getInst]
+    if {![string match BUF* [[$inst getMaster] getName]]} continue
+    set output [[$inst findITerm Y] getNet]
+    lassign [$inst getLocation] x y
+    lappend taps [list $output $x $y [get_property [get_pins [$inst getName]/Y] arrival_max_rise]]
+    lappend queue $output
+  }
+}
+puts [format "Tree taps: %d, arrivals %.1f to %.1f ps" [llength $taps] [tcl::mathfunc::min {*}[lmap tap $taps {lindex $tap 3}]] [tcl::mathfunc::max {*}[lmap tap $taps {lindex $tap 3}]]]
+
+# SRAM CLOCK
+# Each macro gets a buffer of its own, fed from the tap that puts its clock
+# pins a lead ahead of the register mean. The lead is kept between 100 and
+# 200 ps at the slow corner, so it stays above the 50 ps of macro hold at
+# the fast corner, where the tree buffers are 0.57 times as slow. The wire
+# to the tap is only known once the buffer is placed, and a new load moves
+# its neighbours on the tap, so the macro furthest outside that window gets
+# a new tap, one macro a round, and never a tap that it had before.
+set lead 140
+set lead_window {100 200}
+proc nearest_tap {taps arrival x y {used {}}} {
+  set best {}
+  set best_cost 1e30
+  foreach tap $taps {
+    if {[lindex $tap 0] in $used} continue
+    set distance [ord::dbu_to_microns [expr {abs([lindex $tap 1] - $x) + abs([lindex $tap 2] - $y)}]]
+    set cost [expr {abs([lindex $tap 3] - $arrival) + 0.3 * $distance}]
+    if {$cost < $best_cost} {
+      set best $tap
+      set best_cost $cost
+    }
+  }
+  return $best
+}
+
+set buffer_master [[ord::get_db] findMaster BUFx4f_ASAP7_75t_L]
+set sram_buffers {}
+set used [dict create]
+set index 0
+foreach entry $macro_pins {
+  lassign $entry inst pins
+  set box [[lindex $pins 0] getBBox]
+  set pin_x [expr {([$box xMin] + [$box xMax]) / 2}]
+  set pin_y [expr {([$box yMin] + [$box yMax]) / 2}]
+  set tap [nearest_tap $taps [expr {$mean - $lead - 25}] $pin_x $pin_y]
+  set buffer [odb::dbInst_create $block $buffer_master sram_clock_buffer_$index]
+  $buffer setLocation $pin_x $pin_y
+  $buffer setPlacementStatus PLACED
+  set net [odb::dbNet_create $block sram_clock_$index]
+  $net setSigType CLOCK
+  [$buffer findITerm A] connect [lindex $tap 0]
+  [$buffer findITerm Y] connect $net
+  foreach pin $pins {
+    $pin connect $net
+  }
+  lappend sram_buffers [list $buffer $tap [$inst getName]/[[$pin getMTerm] getName]]
+  incr index
+}
+
+# The buffers sit on the macro edges until detailed placement moves them
+# into the rows.
+detailed_placement
+
+set low [lindex $lead_window 0]
+set high [lindex $lead_window 1]
+for {set round 0} {$round < 40} {incr round} {
+  estimate_parasitics -placement
+  set mean [lindex [register_mean] 0]
+  set worst -1
+  set worst_miss 0
+  for {set index 0} {$index < [llength $sram_buffers]} {incr index} {
+    set pin [lindex $sram_buffers $index 2]
+    set pin_lead [expr {$mean - [get_property [get_pins $pin] arrival_max_rise]}]
+    set miss [expr {max($low - $pin_lead, $pin_lead - $high)}]
+    if {$miss > $worst_miss} {
+      set worst $index
+      set worst_miss $miss
+      set worst_lead $pin_lead
+    }
+  }
+  if {$worst < 0} break
+  lassign [lindex $sram_buffers $worst] buffer tap pin
+  dict lappend used $buffer [lindex $tap 0]
+  lassign [$buffer getLocation] x y
+  set tap [nearest_tap $taps [expr {[lindex $tap 3] - ($lead - $worst_lead)}] $x $y [dict get $used $buffer]]
+  if {$tap eq ""} {
+    error "no tap left for $pin"
+  }
+  puts [format "Round %d: lead %.1f ps at %s, new tap with arrival %.1f ps" $round $worst_lead $pin [lindex $tap 3]]
+  set input [$buffer findITerm A]
+  $input disconnect
+  $input connect [lindex $tap 0]
+  lset sram_buffers $worst 1 $tap
+}
+if {$worst >= 0} {
+  error "SRAM clock leads still outside $low to $high ps after $round rounds"
+}
+lassign [register_mean] mean first last
+puts [format "Register clock arrival at the slow corner: mean %.1f ps, %.1f to %.1f ps" $mean $first $last]
+foreach entry $sram_buffers {
+  puts [format "SRAM clock lead at the slow corner: %6.1f ps  %s" \
+    [expr {$mean - [get_property [get_pins [lindex $entry 2]] arrival_max_rise]}] [lindex $entry 2]]
+}
+
+# CONSTRAINTS
+# Read again with the tree built, so that clocks are propagated and the
+# port budgets count from the new register mean.
+set ::clock_tree_built 1
+read_constraints constraints/hayange_dpp_flow.sdc
+
+# REPAIR
+# Setup and hold are repaired at both corners together. Delay cells are
+# freed for hold only, where they take fewer cells than buffers. The hold
+# margin of 15 ps covers extraction, which read fast-corner hold up to 9 ps
+# worse than the placement and global-route estimates.
+estimate_parasitics -placement
+unset_dont_use $slvt_cells
+repair_timing -setup -repair_tns 100 -max_passes 20
+set_dont_use $slvt_cells
+set delay_cells [get_lib_cells HB*_ASAP7_75t_L]
+unset_dont_use $delay_cells
+repair_timing -hold -hold_margin 15
+set_dont_use $delay_cells
+
+# DETAILED PLACEMENT
+detailed_placement
+check_placement -verbose
+
+global_connect
+check_supplies
+check_macros
+
+estimate_parasitics -placement
+report_stage 5_cts
+
+write_db $flow_dir/5_cts.odb
