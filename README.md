@@ -17,9 +17,11 @@ between them, and the 15 reserved M7 stripes.
 
 ## Targets and results
 
-Figures come from commit 44bca3e (RTL) with the flow of commit b2ab593. The
-bench figures are from `make bench` (sign-off `lock,design,bench`), the
-timing from placement run 3 (`runs/place_first_full.rst`). Macro figures
+Figures come from the RTL of commit 44bca3e. The bench figures are from
+`make bench`, the placed timing from run 3 with the flow of commit b2ab593
+(`runs/place_first_full.rst`), and the routed figures from run 4 with the
+flow of commit 54380b6 and the whole sign-off run on it
+(`runs/signoff_first.rst`). Macro figures
 rest on the kit's abstract SRAM views, which have typical timing only, so
 every slack that involves a macro is an estimate.
 
@@ -38,7 +40,13 @@ every slack that involves a macro is an estimate.
 | Line and branch coverage | 90% | 100% and 100% | `make bench` |
 | Mutants | 26 of 30, 14 of 20 | 30 of 30, 19 of 20 | `make mutants` |
 | Reset with four-state values | no unknown control output | pass | `tests/reset_x` |
-| Hold, clock tree, routing, DRC, LVS, IR | sign-off | not run yet | |
+| Routed setup at SS, extracted | WNS at least 0 | +14.7 ps | run 4, sign-off |
+| Hold at FF, extracted | at least 0 | -4.1 ps on 4 scan paths (missed) | run 4, sign-off |
+| SRAM clock lead at FF (review R8) | at least 50 ps | 67.4 ps | run 4, clock report |
+| Global-route overflow, router violations | 0 | 0, 0 | run 4 |
+| Static IR drop | at most 3% per rail | VDD 9.9%, VSS 33% (missed) | run 4, sign-off |
+| DRC | no class beyond a stock block's | M6.W.2 (293), V7.M7.EN.1 (76) (missed) | run 4, sign-off |
+| Whole sign-off run | SIGNOFF PASS | SIGNOFF FAIL, 20 checks passing | run 4 |
 
 `RASTER_WIDTH` is 16. On the same RTL width 16 gave 41,945 cells and width 8
 gave 36,052,
@@ -57,10 +65,17 @@ Closed:
 - Constraints for `func` and `shift`, and the flow through synthesis,
   floorplan, power grid and placement, with the placed design inside the
   placed-timing bar.
+- Scan chains stitched by placement (eight chains of 467 or 468 flops),
+  checked by the scan shift test (`tests/scan_shift`), the clock tree with
+  the SRAM lead, routing with no overflow or router violation, and a GDS.
 
 Open:
-- Scan chain stitching, the clock tree, hold repair, routing, GDS and the
-  whole sign-off run. Until then the scan inputs are tied low in the netlist.
+- The design is not signed off. The first whole sign-off run
+  (`runs/signoff_first.rst`) failed on hold at FF by 4.1 ps, static IR drop,
+  two DRC rules at the score-bank power grid, port buffers and equivalence
+  against the unstitched netlist. Each miss stands in `signoff/pending` with
+  its figure and cause. `make signoff` is not written yet; the routed stages
+  run as `make scan cts route gds`.
 - One mutant survives: the input register's clock-gate enable forced on
   (`rtl/dpp_input.sv`). It only loads the register in cycles whose data no
   unit reads, and the bench drives garbage on `tiler_data` whenever
