@@ -22,7 +22,7 @@ TIME = /usr/bin/time -f "$(1): %e s, %M kB peak" -o $(LOGS)/$(1).time
 FLOW_COMMON := flow/common.tcl flow/libraries.tcl
 SDC := constraints/hayange_dpp_flow.sdc constraints/hayange_dpp_func.sdc constraints/hayange_dpp_shift.sdc
 
-.PHONY: synth floorplan pdn place scan cts route gds outline check-floorplan FORCE
+.PHONY: synth floorplan pdn place scan cts route fix gds outline check-floorplan FORCE
 
 synth: $(FLOW_DIR)/1_synth.v
 floorplan: $(FLOW_DIR)/2_floorplan.odb
@@ -31,7 +31,8 @@ place: $(REPORTS)/4_place_func_summary.rpt $(REPORTS)/4_place_shift_summary.rpt 
 scan: $(FLOW_DIR)/4_scan.odb
 cts: $(FLOW_DIR)/5_cts.odb $(REPORTS)/5_cts_clock.rpt
 route: $(FLOW_DIR)/6_route.odb $(REPORTS)/6_route_summary.rpt
-gds: $(FLOW_DIR)/6_final.gds
+fix: $(FLOW_DIR)/7_fix.odb $(REPORTS)/7_fix_summary.rpt
+gds: $(FLOW_DIR)/7_final.gds
 
 # CONTENT STAMPS
 # A stamp is rewritten only when the hashes of its stage's inputs change, so
@@ -67,7 +68,10 @@ $(STAMPS)/cts: $(FLOW_DIR)/4_scan.odb FORCE
 $(STAMPS)/route: $(FLOW_DIR)/5_cts.odb FORCE
 	$(call stamp,$< flow/route.tcl flow/corners.tcl $(FLOW_COMMON) $(SDC))
 
-$(STAMPS)/gds: $(FLOW_DIR)/6_route.odb FORCE
+$(STAMPS)/fix: $(FLOW_DIR)/6_route.odb FORCE
+	$(call stamp,$< flow/fix.tcl flow/corners.tcl $(FLOW_COMMON) $(SDC))
+
+$(STAMPS)/gds: $(FLOW_DIR)/7_fix.odb FORCE
 	$(call stamp,$< flow/gds.tcl flow/gds.py)
 
 # SYNTHESIS
@@ -126,14 +130,22 @@ $(FLOW_DIR)/6_route.odb: $(STAMPS)/route
 	$(call TIME,6_route) $(OPENROAD) flow/route.tcl > $(LOGS)/6_route.log
 	@cat $(LOGS)/6_route.time
 
-$(REPORTS)/6_route_summary.rpt: $(FLOW_DIR)/6_route.odb flow/route_report.tcl scripts/scan_chains.tcl flow/corners.tcl
-	$(call TIME,6_route_report) $(OPENROAD) flow/route_report.tcl > $(LOGS)/6_route_report.log
-	@cat $(LOGS)/6_route_report.time
+$(REPORTS)/%_summary.rpt: $(FLOW_DIR)/%.odb flow/route_report.tcl scripts/scan_chains.tcl flow/corners.tcl
+	$(call TIME,$*_report) env STAGE=$* $(OPENROAD) flow/route_report.tcl > $(LOGS)/$*_report.log
+	@cat $(LOGS)/$*_report.time
 	@cat $@
 
-$(FLOW_DIR)/6_final.gds: $(STAMPS)/gds
-	$(call TIME,6_gds) $(OPENROAD) flow/gds.tcl > $(LOGS)/6_gds.log
-	@cat $(LOGS)/6_gds.time
+# HOLD FIX
+# The last hold misses are repaired on the routed database, with the
+# extracted parasitics of each corner.
+$(FLOW_DIR)/7_fix.odb: $(STAMPS)/fix
+	$(call TIME,7_fix) $(OPENROAD) flow/fix.tcl > $(LOGS)/7_fix.log
+	@cat $(LOGS)/7_fix.time
+	@cat $(REPORTS)/7_fix_before_summary.rpt
+
+$(FLOW_DIR)/7_final.gds: $(STAMPS)/gds
+	$(call TIME,7_gds) $(OPENROAD) flow/gds.tcl > $(LOGS)/7_gds.log
+	@cat $(LOGS)/7_gds.time
 
 # CHECKS
 check-floorplan: $(FLOW_DIR)/4_place.odb
@@ -159,6 +171,24 @@ reset-x:
 early: $(FLOW_DIR)/4_place.odb
 	signoff run $(SIGNOFF_CONFIG) --early $< --out $(CI_DIR)/early
 
+# SIGN-OFF
+# The whole sign-off run on the final database and GDS, and the project's
+# own checks beside it. Both run whatever the other gives.
+SIGNOFF_DIR := build/signoff/hayange_dpp
+# SIGNOFF_FLAGS=--record renews runs/signoff.csv.
+SIGNOFF_FLAGS ?=
+
+.PHONY: signoff own-checks
+
+signoff: gds fix
+	status=0; \
+	signoff run $(SIGNOFF_CONFIG) -j 6 --out $(SIGNOFF_DIR) $(SIGNOFF_FLAGS) || status=1; \
+	bash scripts/signoff_checks.sh || status=1; \
+	exit $$status
+
+own-checks: gds fix
+	bash scripts/signoff_checks.sh
+
 # CONTINUOUS INTEGRATION
 # Each sign-off call prints PARTIAL at best and exits non-zero on FAIL.
 ci:
@@ -168,3 +198,49 @@ ci:
 	$(MAKE) place
 	$(MAKE) check-floorplan
 	$(MAKE) early
+
+# HAND-OFF VIEWS
+FINAL_DB := $(FLOW_DIR)/7_fix.odb
+FINAL_GDS := $(FLOW_DIR)/7_final.gds
+HANDOFF := $(FLOW_DIR)/handoff
+HANDOFF_LAYOUT := $(addprefix $(HANDOFF)/hayange_dpp,.lef .v .spef)
+HANDOFF_COPIES := $(addprefix $(HANDOFF)/hayange_dpp,_func.sdc _shift.sdc .gds)
+
+.PHONY: handoff
+
+handoff: $(HANDOFF_LAYOUT) $(HANDOFF)/hayange_dpp_slow.lib $(HANDOFF)/hayange_dpp_fast.lib $(HANDOFF_COPIES)
+
+$(STAMPS)/handoff: $(FINAL_DB) FORCE
+	$(call stamp,$< flow/handoff.tcl flow/corners.tcl flow/outline.tcl $(FLOW_COMMON))
+
+# write_timing_model counts the driving cell of clk into every arc (75 ps at
+# SS on verdict_valid). The models are written against a copy of the func
+# constraints without the set_driving_cell line, which leaves every input
+# undriven.
+$(HANDOFF)/timing_model_func.sdc: constraints/hayange_dpp_func.sdc
+	@mkdir -p $(HANDOFF) $(LOGS)
+	@test "$$(grep -c '^set_driving_cell' $<)" = 1 || { echo "$< has no single set_driving_cell line"; exit 1; }
+	grep -v '^set_driving_cell' $< > $@
+
+$(HANDOFF_LAYOUT) &: $(STAMPS)/handoff
+	@mkdir -p $(HANDOFF) $(LOGS)
+	$(call TIME,handoff_layout) env VIEW=layout DB=$(FINAL_DB) $(OPENROAD) flow/handoff.tcl > $(LOGS)/handoff_layout.log
+	@grep -E '^(Abstract|Netlist|Parasitics):' $(LOGS)/handoff_layout.log
+	@cat $(LOGS)/handoff_layout.time
+
+# Each corner is written in a session of its own. The fast model is checked
+# against the slow one, so the slow one comes first.
+$(HANDOFF)/hayange_dpp_%.lib: $(HANDOFF)/hayange_dpp.spef $(HANDOFF)/timing_model_func.sdc
+	$(call TIME,handoff_$*) env VIEW=$* DB=$(FINAL_DB) $(OPENROAD) flow/handoff.tcl > $(LOGS)/handoff_$*.log
+	@grep -E '^Model' $(LOGS)/handoff_$*.log
+	@cat $(LOGS)/handoff_$*.time
+
+$(HANDOFF)/hayange_dpp_fast.lib: $(HANDOFF)/hayange_dpp_slow.lib
+
+$(HANDOFF)/hayange_dpp_%.sdc: constraints/hayange_dpp_%.sdc
+	@mkdir -p $(HANDOFF)
+	cp $< $@
+
+$(HANDOFF)/hayange_dpp.gds: $(FINAL_GDS)
+	@mkdir -p $(HANDOFF)
+	cp $< $@

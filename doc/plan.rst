@@ -321,12 +321,34 @@ power.
 
 The grid has M1 and M2 rails on the rows, M5 straps (0.12 µm, 5.4 µm pitch)
 and M6 straps (0.288 µm, 5.4 µm pitch), M5 straps over the macros at 2.16 µm
-pitch that cross the macros' M4 supply pins, and M8 and M9 straps (1.6 µm,
-10.8 µm pitch) joined to M5 by stacked vias through M7 with cut pitches that
-meet the V6 and V8 spacing rules. M7 itself holds no strap.
+pitch that cross the macros' M4 supply pins, one VDD and VSS pair of M7
+straps (0.544 µm) every 18.432 µm, and M8 and M9 straps (1.92 µm, 6 µm
+pitch for each net, VDD and VSS alternating every 3 µm). The M7 pairs sit in the middle of the free M7 stripes, so the bus
+stripes stay whole, and they take 7% of the M7 tracks. Every layer joins the
+next by vias at the crossings, with cut pitches that meet the V6 and V8
+spacing rules.
+
+We first joined M5 to M8 by stacked vias and left M7 without straps. That
+left M6 landing pads 1.5 µm tall, against the 0.64 µm that M6 allows
+(M6.W.2), and V7 cuts without the M7 end enclosure (V7.M7.EN.1). The stacks
+could also not land inside the bus stripes, which cut the channel east of the
+score banks off from the M8 straps, and VSS dropped 33% there.
+
+M8 and M9 are thin (0.4 ohm a square), and with point feeds most of the
+static drop is the current spreading through them from the bumps. At 1.6 µm
+and 10.8 µm pitch the mesh had 2.7 ohm a square in each direction and the
+drop reached 5% at the score banks. The wider and denser straps give 1.2 ohm
+a square. M8 and M9 allow straps up to 2 µm wide.
 
 For static IR analysis we assume the GPU grid feeds the block's M9 straps from
-one bump of each rail every 50 µm in both directions, and the macro powers at
-full rate given by the requirements (2.5 mW per ``fakeram_256x128``, 1.5 mW per
-``fakeram_256x64`` and 1.0 mW per ``fakeregfile_128x64``, 36 mW in all). The
-limit is 3% of the supply on each rail, for this level alone.
+one bump of each rail every 50 µm in both directions. In the analysis the
+bumps sit on their rail's straps every 54 µm across (nine strap pitches, VDD
+from x = 19.16 µm and VSS from x = 46.16 µm) and at y = 35, 85 and 135 µm,
+which is slightly sparser than the assumption across. The macro powers at
+full rate are given by the requirements (2.5 mW per ``fakeram_256x128``,
+1.5 mW per ``fakeram_256x64`` and 1.0 mW per ``fakeregfile_128x64``, 36 mW in
+all). The limit is 3% of the supply on each rail, for this level alone.
+
+Note that sign-off adds these figures to the macros' Liberty power, so it
+charges each score bank with 4.7 mW and each depth macro with 2.4 mW, and
+its drop is pessimistic near the score banks.

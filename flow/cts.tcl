@@ -45,6 +45,57 @@ clock_tree_synthesis -root_buf BUFx12_ASAP7_75t_L -buf_list {BUFx12_ASAP7_75t_L}
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
+# REGISTERS FAR FROM THEIR LEAF
+# The tree builder leaves a few register groups up to 80 um from the buffer
+# that drives them, where the clock slew at the registers passes 60 ps. A
+# group more than 50 um away gets a buffer of its own at its centre.
+set leaf_master [[ord::get_db] findMaster BUFx6f_ASAP7_75t_L]
+set far_groups {}
+foreach net [$block getNets] {
+  set driver ""
+  set registers {}
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {[$iterm getIoType] eq "OUTPUT"} {
+      set driver $inst
+    } elseif {[string match SDF* [[$inst getMaster] getName]]} {
+      lappend registers $iterm
+    }
+  }
+  if {$driver eq "" || ![string match clkbuf_* [$driver getName]] || ![llength $registers]} continue
+  set x 0
+  set y 0
+  foreach iterm $registers {
+    lassign [[$iterm getInst] getLocation] register_x register_y
+    incr x $register_x
+    incr y $register_y
+  }
+  set x [expr {$x / [llength $registers]}]
+  set y [expr {$y / [llength $registers]}]
+  lassign [$driver getLocation] driver_x driver_y
+  if {[ord::dbu_to_microns [expr {abs($x - $driver_x) + abs($y - $driver_y)}]] > 50} {
+    lappend far_groups [list $net $registers $x $y]
+  }
+}
+set index 0
+foreach group $far_groups {
+  lassign $group net registers x y
+  set buffer [odb::dbInst_create $block $leaf_master clock_leaf_buffer_$index]
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  set leaf [odb::dbNet_create $block clock_leaf_$index]
+  $leaf setSigType CLOCK
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm Y] connect $leaf
+  foreach iterm $registers {
+    $iterm disconnect
+    $iterm connect $leaf
+  }
+  puts "Leaf buffer [$buffer getName] for [llength $registers] registers on [$net getName]"
+  incr index
+}
+estimate_parasitics -placement
+
 # REGISTER ARRIVALS
 proc register_mean {} {
   set arrivals {}

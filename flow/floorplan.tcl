@@ -115,6 +115,29 @@ tapcell -distance 25 \
   -halo_width_x 2.16 \
   -halo_width_y 2.16
 
+# ECO ROOM
+# The scorer's eligibility change comes as an ECO on the frozen database. A
+# placement blockage of twelve rows under the mouth of the insert channel
+# keeps room for its cells beside the scorer. It starts east of the channel's
+# taps, which stay in their rows. The ECO removes it.
+set west_bank [[dict get $score 1] getBBox]
+set east_bank [[dict get $score 3] getBBox]
+set halo_dbu [ord::microns_to_dbu 2.16]
+set room_top [expr {[$west_bank yMin] - $halo_dbu}]
+set room_bottom [expr {$room_top - 12 * 270}]
+set room_left [expr {[$west_bank xMax] + $halo_dbu}]
+set room_right [expr {[$east_bank xMin] - $halo_dbu - 4 * 54}]
+foreach inst [$block getInsts] {
+  if {![string match TAP* [$inst getName]]} continue
+  set box [$inst getBBox]
+  if {[$box yMax] > $room_bottom && [$box yMin] < $room_top && [$box xMax] < $room_right} {
+    set room_left [expr {max($room_left, [$box xMax] + 4 * 54)}]
+  }
+}
+set room [odb::dbBlockage_create $block $room_left $room_bottom $room_right $room_top]
+puts [format "ECO room: %.3f %.3f %.3f %.3f" [ord::dbu_to_microns $room_left] [ord::dbu_to_microns $room_bottom] \
+  [ord::dbu_to_microns $room_right] [ord::dbu_to_microns $room_top]]
+
 # ROUTING LAYERS
 set_routing_layers -signal M2-M7 -clock M4-M7
 

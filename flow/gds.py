@@ -29,7 +29,7 @@ options.lefdef_config.read_lef_with_def = False
 
 # DEF AND CELLS
 layout = pya.Layout()
-layout.read(os.path.join(flow_dir, "6_final.def"), options)
+layout.read(os.path.join(flow_dir, "7_final.def"), options)
 top = layout.cell("hayange_dpp")
 if top is None:
     sys.exit("no top cell hayange_dpp in the DEF")
@@ -60,5 +60,5 @@ if vias == 0:
 if errors:
     sys.exit(f"{errors} errors in the GDS")
 
-output.write(os.path.join(flow_dir, "6_final.gds"))
-print(f"written {os.path.join(flow_dir, '6_final.gds')}")
+output.write(os.path.join(flow_dir, "7_final.gds"))
+print(f"written {os.path.join(flow_dir, '7_final.gds')}")

@@ -1,6 +1,6 @@
 set flow_dir $::env(FLOW_DIR)
 
-read_db $flow_dir/6_route.odb
-write_def $flow_dir/6_final.def
+read_db $flow_dir/7_fix.odb
+write_def $flow_dir/7_final.def
 
 exec klayout -zz -r flow/gds.py >@ stdout 2>@ stderr

@@ -1,14 +1,17 @@
 Runs
 ====
 
-Runs 1 to 3 were made with ``make place`` and runs 4 and 5 with
-``make gds`` on this machine at 8 threads,
+Runs 1 to 3 were made with ``make place``, runs 4 and 5 with
+``make gds`` and runs 7 on with ``make signoff``, on this machine at 8 threads,
 slow corner (SS, 0.63 V, 100 C), func mode, with scan flops, clock gates,
 5% derates (10% on the macros) and 35 ps setup uncertainty. Before the clock
 tree the clocks are ideal, so the hold column of run 3 only shows that hold is
-not yet judged. Run 4's figures are sign-off's own (extracted parasitics,
-every corner), with the DRC count from its deck; run 5's are the flow's
-extracted report, and sign-off was not run on it.
+not yet judged. The figures of runs 4 and 7 are sign-off's own (extracted
+parasitics, every corner), with the DRC count of rules beyond the stock
+blocks' from its deck. Those of runs 5 and 6 are the flow's extracted
+report, and sign-off was not run on them. Run 6 is the flow of run 5
+rebuilt from a clean build folder, which gave the same routed figures, with
+the hold fix stage added.
 
 === ============ ========== ========== ========== ========== ======== ===== ========== ========================
 Run RTL          Stage      WNS (ps)   TNS (ps)   Hold (ps)  Overflow DRC   Area (µm²) Record
@@ -20,6 +23,8 @@ Run RTL          Stage      WNS (ps)   TNS (ps)   Hold (ps)  Overflow DRC   Area
 3   44bca3e      placement  +44.5      0          -6.3 ideal n/a      n/a   23,448     ``place_first_full``
 4   44bca3e      routed     +14.7      0          -4.1 FF    0        369   23,207     ``signoff_first``
 5   44bca3e      routed     +8.4       0          -4.3 FF    0        n/a   23,277     ``signoff_first``
+6   44bca3e      hold fix   +9.8       0          +6.2 FF    0        n/a   23,278     ``hold_fix``
+7   44bca3e      hold fix   +24.8      0          +6.1 FF    0        0     23,308     ``signoff_second``
 === ============ ========== ========== ========== ========== ======== ===== ========== ========================
 
 Runs 1 and 2 were made on working copies of the raster between the first

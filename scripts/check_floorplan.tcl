@@ -1,18 +1,6 @@
-set failures 0
+source scripts/check_items.tcl
 set halo 2160
 set utilization_band {0.50 0.70}
-
-proc result {item passed detail} {
-  global failures
-  if {!$passed} {
-    incr failures
-  }
-  puts [format "%-4s %-28s %s" [expr {$passed ? "PASS" : "FAIL"}] $item $detail]
-}
-
-proc um {value} {
-  return [format %.3f [ord::dbu_to_microns $value]]
-}
 
 proc overlaps {a b} {
   expr {[$a xMin] < [$b xMax] && [$b xMin] < [$a xMax] && [$a yMin] < [$b yMax] && [$b yMin] < [$a yMax]}
@@ -36,6 +24,7 @@ proc check {} {
   set cells 0
   foreach inst [$block getInsts] {
     set master [$inst getMaster]
+    if {[regexp {^(FILLER|DECAP)} [$master getName]]} continue
     set cell_area [expr {$cell_area + double([$master getWidth]) * [$master getHeight]}]
     if {![$master isBlock]} {
       incr cells
@@ -151,6 +140,27 @@ proc check {} {
   result "port sides" [expr {![llength $misplaced]}] \
     [expr {[llength $misplaced] ? [join [lrange $misplaced 0 4] "; "] : \
       "[dict get $counts west] west on M4, [dict get $counts east] east on M4, [dict get $counts south] south on M5 between [um $gap_left] and [um $gap_right] um"}]
+
+  # ECO ROOM
+  set rooms [$block getBlockages]
+  set occupied {}
+  foreach blockage $rooms {
+    set box [$blockage getBBox]
+    foreach inst [$block getInsts] {
+      if {[[$inst getMaster] isBlock] || [regexp {^(TAPCELL|FILLER)} [[$inst getMaster] getName]]} continue
+      if {[overlaps [$inst getBBox] $box]} {
+        lappend occupied [$inst getName]
+      }
+    }
+  }
+  if {[llength $rooms] == 1} {
+    set box [[lindex $rooms 0] getBBox]
+    set where "[um [$box xMin]] [um [$box yMin]] to [um [$box xMax]] [um [$box yMax]] um"
+  } else {
+    set where "[llength $rooms] blockages, one expected"
+  }
+  result "ECO room" [expr {[llength $rooms] == 1 && ![llength $occupied]}] \
+    "$where, [llength $occupied] cells inside [lrange $occupied 0 2]"
 
   # ROUTING LAYERS
   set tech [ord::get_db_tech]

@@ -6,7 +6,11 @@ source $platform/setRC.tcl
 set_wire_rc -clock -layer M5
 set ::clock_tree_built 1
 read_constraints constraints/hayange_dpp_func.sdc
-estimate_parasitics -placement
+if {[info exists ::env(SPEF)]} {
+  read_spef $::env(SPEF)
+} else {
+  estimate_parasitics -placement
+}
 
 # REGISTERS
 set block [ord::get_db_block]

@@ -2,8 +2,8 @@ include = "signoff/hayange_dpp.limits.toml"
 design = "design.json"
 
 [vars]
-odb = "build/flow/6_route.odb"
-gds = "build/flow/6_final.gds"
+odb = "build/flow/7_fix.odb"
+gds = "build/flow/7_final.gds"
 
 [files]
 synth = "build/flow/1_synth.v"
@@ -33,8 +33,8 @@ sdc = ["constraints/hayange_dpp_shift.sdc"]
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
-stage = "synthesis"
-reason = "synthesis maps every flop to a scan flop with SE on scan_en, and the chains are stitched by placement"
+stage = "layout"
+reason = "synthesis maps every flop to a scan flop with SI tied low, and the chains are stitched after placement"
 
 [[crossing]]
 scheme = "reset"
@@ -66,12 +66,13 @@ output_ns = [0.0, 3.0]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 4
 
-# One bump of each rail every 50 um or so, on the M9 straps that the grid
-# lays at 10.8 um pitch; the GPU grid feeds the block only there.
+# One bump of each rail every 54 um across and 50 um up, on the M9 straps
+# of its rail, which repeat every 6 um. VDD and VSS bumps alternate every
+# 27 um across.
 [power]
 mode = "func"
-sources.VDD = [["M9", 20.36, 35.0], ["M9", 20.36, 85.0], ["M9", 20.36, 135.0], ["M9", 74.36, 35.0], ["M9", 74.36, 85.0], ["M9", 74.36, 135.0], ["M9", 128.36, 35.0], ["M9", 128.36, 85.0], ["M9", 128.36, 135.0], ["M9", 171.56, 35.0], ["M9", 171.56, 85.0], ["M9", 171.56, 135.0], ["M9", 225.56, 35.0], ["M9", 225.56, 85.0], ["M9", 225.56, 135.0]]
-sources.VSS = [["M9", 47.36, 35.0], ["M9", 47.36, 85.0], ["M9", 47.36, 135.0], ["M9", 101.36, 35.0], ["M9", 101.36, 85.0], ["M9", 101.36, 135.0], ["M9", 155.36, 35.0], ["M9", 155.36, 85.0], ["M9", 155.36, 135.0], ["M9", 198.56, 35.0], ["M9", 198.56, 85.0], ["M9", 198.56, 135.0], ["M9", 252.56, 35.0], ["M9", 252.56, 85.0], ["M9", 252.56, 135.0]]
+sources.VDD = [["M9", 19.16, 35.0], ["M9", 19.16, 85.0], ["M9", 19.16, 135.0], ["M9", 73.16, 35.0], ["M9", 73.16, 85.0], ["M9", 73.16, 135.0], ["M9", 127.16, 35.0], ["M9", 127.16, 85.0], ["M9", 127.16, 135.0], ["M9", 181.16, 35.0], ["M9", 181.16, 85.0], ["M9", 181.16, 135.0], ["M9", 235.16, 35.0], ["M9", 235.16, 85.0], ["M9", 235.16, 135.0]]
+sources.VSS = [["M9", 46.16, 35.0], ["M9", 46.16, 85.0], ["M9", 46.16, 135.0], ["M9", 100.16, 35.0], ["M9", 100.16, 85.0], ["M9", 100.16, 135.0], ["M9", 154.16, 35.0], ["M9", 154.16, 85.0], ["M9", 154.16, 135.0], ["M9", 208.16, 35.0], ["M9", 208.16, 85.0], ["M9", 208.16, 135.0], ["M9", 262.16, 35.0], ["M9", 262.16, 85.0], ["M9", 262.16, 135.0]]
 
 [[timing.port]]
 name = "scan_*"
