@@ -144,13 +144,18 @@ Status
 ============ ================================================================
 Rows         Status
 ============ ================================================================
-R1, R3, R4,  Pass. The named runs pass in ``make bench``, and
-R6, R7, P1,  ``tests/reset_x`` passes.
-P2, R2
-R5           Pass at placement: worst setup slack +44.5 ps at SS (run 3 in
-             ``runs/``). Routed timing is not yet run.
-R8           Not run. The clock tree has not been built.
+R1, R3, R4,  Pass. The named runs pass in ``make bench`` and in sign-off's
+R6, R7, P1,  ``bench`` check, and ``tests/reset_x`` passes.
+P2
+R2           Pass. ``tests/reset_x`` and ``reset_min`` pass, and sign-off's
+             gate-level runs from random starts and from all ones pass on the
+             synthesized and the final netlist (run 8).
+R5           Pass. Worst setup slack at SS with extracted parasitics is
+             +19.6 ps in sign-off (run 8).
+R8           Pass. The least SRAM clock lead at FF is 58.3 ps on the
+             final database, from ``scripts/clock_report.tcl`` with the
+             extracted parasitics (run 8), and hold at FF passes on every
+             macro input in sign-off.
 ============ ================================================================
 
-For R2 the gate-level runs from random starts belong to the whole sign-off
-run, which has not been made.
+Every serious row (R1 to R5, P1, P2) has its run passing.

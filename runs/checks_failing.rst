@@ -58,3 +58,13 @@ fail. The bad inputs were throwaway copies under ``build/`` and are not kept.
      - unit benches driving the violating case (floor reciprocal, an eighth
        pair, a word behind a packet, a missing two-ahead forward)
      - each assertion fired
+   * - ``scripts/check_routed.tcl``
+     - run 8's routed database with every M7 bus stripe moved 3.072 µm east
+     - ``M7 signal wiring`` FAIL, 8 shapes inside a stripe, ``ROUTED FAIL``
+   * - ``scripts/check_floorplan.tcl``, ECO room
+     - the placed database with one BUFx2 moved into the ECO room
+     - ``ECO room`` FAIL, 1 cell inside, ``FLOORPLAN FAIL``
+   * - ``scripts/signoff_checks.sh``
+     - a build folder holding the shifted-stripe database, with no pending
+       row for the check
+     - ``FAIL m7_reservation``, the other five pass, exit 1

@@ -6,7 +6,7 @@ Runs 1 to 3 were made with ``make place``, runs 4 and 5 with
 slow corner (SS, 0.63 V, 100 C), func mode, with scan flops, clock gates,
 5% derates (10% on the macros) and 35 ps setup uncertainty. Before the clock
 tree the clocks are ideal, so the hold column of run 3 only shows that hold is
-not yet judged. The figures of runs 4 and 7 are sign-off's own (extracted
+not yet judged. The figures of runs 4, 7 and 8 are sign-off's own (extracted
 parasitics, every corner), with the DRC count of rules beyond the stock
 blocks' from its deck. Those of runs 5 and 6 are the flow's extracted
 report, and sign-off was not run on them. Run 6 is the flow of run 5
@@ -25,6 +25,7 @@ Run RTL          Stage      WNS (ps)   TNS (ps)   Hold (ps)  Overflow DRC   Area
 5   44bca3e      routed     +8.4       0          -4.3 FF    0        n/a   23,277     ``signoff_first``
 6   44bca3e      hold fix   +9.8       0          +6.2 FF    0        n/a   23,278     ``hold_fix``
 7   44bca3e      hold fix   +24.8      0          +6.1 FF    0        0     23,308     ``signoff_second``
+8   44bca3e      hold fix   +19.6      0          +4.4 FF    0        0     23,307     ``signoff_final``
 === ============ ========== ========== ========== ========== ======== ===== ========== ========================
 
 Runs 1 and 2 were made on working copies of the raster between the first
