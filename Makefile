@@ -69,7 +69,7 @@ $(STAMPS)/route: $(FLOW_DIR)/5_cts.odb FORCE
 	$(call stamp,$< flow/route.tcl flow/corners.tcl $(FLOW_COMMON) $(SDC))
 
 $(STAMPS)/fix: $(FLOW_DIR)/6_route.odb FORCE
-	$(call stamp,$< flow/fix.tcl flow/corners.tcl $(FLOW_COMMON) $(SDC))
+	$(call stamp,$< flow/fix.tcl flow/reroute.tcl flow/route_held.tcl flow/finish.tcl scripts/def_held.py flow/corners.tcl $(FLOW_COMMON) $(SDC))
 
 $(STAMPS)/gds: $(FLOW_DIR)/7_fix.odb FORCE
 	$(call stamp,$< flow/gds.tcl flow/gds.py)
@@ -194,53 +194,15 @@ own-checks: gds fix
 ci:
 	$(MAKE) bench
 	$(MAKE) mutants
+	$(MAKE) bench-raster8
+	$(MAKE) gate-check
+	$(MAKE) eco-bench
+	$(MAKE) eco-case-frozen
 	$(MAKE) reset-x
 	$(MAKE) place
 	$(MAKE) check-floorplan
 	$(MAKE) early
 
-# HAND-OFF VIEWS
-FINAL_DB := $(FLOW_DIR)/7_fix.odb
-FINAL_GDS := $(FLOW_DIR)/7_final.gds
-HANDOFF := $(FLOW_DIR)/handoff
-HANDOFF_LAYOUT := $(addprefix $(HANDOFF)/hayange_dpp,.lef .v .spef)
-HANDOFF_COPIES := $(addprefix $(HANDOFF)/hayange_dpp,_func.sdc _shift.sdc .gds)
+# ECO, BENCH AND HAND-OFF RULES
+include $(sort $(wildcard mk/*.mk))
 
-.PHONY: handoff
-
-handoff: $(HANDOFF_LAYOUT) $(HANDOFF)/hayange_dpp_slow.lib $(HANDOFF)/hayange_dpp_fast.lib $(HANDOFF_COPIES)
-
-$(STAMPS)/handoff: $(FINAL_DB) FORCE
-	$(call stamp,$< flow/handoff.tcl flow/corners.tcl flow/outline.tcl $(FLOW_COMMON))
-
-# write_timing_model counts the driving cell of clk into every arc (75 ps at
-# SS on verdict_valid). The models are written against a copy of the func
-# constraints without the set_driving_cell line, which leaves every input
-# undriven.
-$(HANDOFF)/timing_model_func.sdc: constraints/hayange_dpp_func.sdc
-	@mkdir -p $(HANDOFF) $(LOGS)
-	@test "$$(grep -c '^set_driving_cell' $<)" = 1 || { echo "$< has no single set_driving_cell line"; exit 1; }
-	grep -v '^set_driving_cell' $< > $@
-
-$(HANDOFF_LAYOUT) &: $(STAMPS)/handoff
-	@mkdir -p $(HANDOFF) $(LOGS)
-	$(call TIME,handoff_layout) env VIEW=layout DB=$(FINAL_DB) $(OPENROAD) flow/handoff.tcl > $(LOGS)/handoff_layout.log
-	@grep -E '^(Abstract|Netlist|Parasitics):' $(LOGS)/handoff_layout.log
-	@cat $(LOGS)/handoff_layout.time
-
-# Each corner is written in a session of its own. The fast model is checked
-# against the slow one, so the slow one comes first.
-$(HANDOFF)/hayange_dpp_%.lib: $(HANDOFF)/hayange_dpp.spef $(HANDOFF)/timing_model_func.sdc
-	$(call TIME,handoff_$*) env VIEW=$* DB=$(FINAL_DB) $(OPENROAD) flow/handoff.tcl > $(LOGS)/handoff_$*.log
-	@grep -E '^Model' $(LOGS)/handoff_$*.log
-	@cat $(LOGS)/handoff_$*.time
-
-$(HANDOFF)/hayange_dpp_fast.lib: $(HANDOFF)/hayange_dpp_slow.lib
-
-$(HANDOFF)/hayange_dpp_%.sdc: constraints/hayange_dpp_%.sdc
-	@mkdir -p $(HANDOFF)
-	cp $< $@
-
-$(HANDOFF)/hayange_dpp.gds: $(FINAL_GDS)
-	@mkdir -p $(HANDOFF)
-	cp $< $@

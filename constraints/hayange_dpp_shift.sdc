@@ -6,11 +6,6 @@ if {[info exists ::clock_tree_built] && $::clock_tree_built} {
   set_propagated_clock [all_clocks]
 }
 
-# TEST MODE
-# Shift holds the scan enable high, so every flop loads from its scan input
-# and every clock gate is open.
-set_case_analysis 1 [get_ports scan_en]
-
 # DERATES
 set_timing_derate -early -cell_delay 0.95
 set_timing_derate -late -cell_delay 1.05
@@ -32,8 +27,9 @@ set outside [at_mean_arrival clk]
 
 # TESTER
 # The tester drives every input and strobes every output within 3 ns of
-# the shift clock's edge.
-set tester_inputs [get_ports {tiler_valid tiler_data* verdict_ready scan_in*}]
+# the shift clock's edge. The scan enable is one of these inputs, so its
+# tree to every scan flop and clock gate is timed within the shift period.
+set tester_inputs [get_ports {tiler_valid tiler_data* verdict_ready scan_en scan_in*}]
 set_input_delay {*}$outside -max 3000 $tester_inputs
 set_input_delay {*}$outside -min 0 $tester_inputs
 set tester_outputs [get_ports {tiler_ready verdict_valid verdict_data* scan_out*}]

@@ -57,7 +57,7 @@ Bits         Field
 169          CONFIG: the word is a configuration packet
 170          DEPTH_WRITE: the primitive writes depth
 171          DEPTH_TEST: the primitive is depth tested and may be culled
-172          DISCARD: the shader can discard fragments (ignored)
+172          DISCARD: the shader can discard fragments
 175:173      reserved, zero
 ============ ==========================================================
 
@@ -114,9 +114,16 @@ takes effect in them.
 BUILD_BEGIN stores the bin count, W and the phase, clears the map-valid flag,
 and writes zeros to every score word (128 cycles). It then enters BUILD.
 
-In BUILD, a pair with DEPTH_WRITE set and a bin below the bin count is scored
-and offered to its bin's ranked list. Every other pair is dropped. No verdict
-is returned.
+In BUILD, a pair with DEPTH_WRITE set, DISCARD clear and a bin below the bin
+count is scored and offered to its bin's ranked list. Every other pair is
+dropped. No verdict is returned. A pair whose shader can discard fragments may
+leave holes in the depth it writes, and must never become an occluder. DISCARD
+does not change the test pass, where such a pair is tested and can be culled
+like any other.
+
+The frozen database predates the DISCARD rule. Its scorer ignores DISCARD
+(bit 172 is unread there) and offers every depth-writing pair below the bin
+count, including those with DISCARD set.
 
 BUILD_END runs the raster pass over bins 0 to count - 1 and then enters IDLE.
 The raster pass takes 64 / ``RASTER_WIDTH`` cycles per bin plus a latency of

@@ -37,6 +37,75 @@ foreach inst [$block getInsts] {
 }
 puts "Macro clock pins off the tree: [llength $macro_pins] macros"
 
+# OUTLYING FLOPS
+# The tree builder puts the ungated flops on a register tree of their own,
+# which it builds without sink clustering and with evenly filled groups at
+# every level, so a group far from the rest hangs on a leaf placed among the
+# others. Flops more than 100 um from the centre of all ungated flops are
+# grouped by place, and each group gets a buffer at its centre before the
+# tree is built. The builder then reaches that buffer through the top-level
+# tree, as it reaches a clock gate.
+set flops {}
+set centre_x 0
+set centre_y 0
+foreach iterm [[$block findNet clk] getITerms] {
+  set inst [$iterm getInst]
+  if {![string match SDF* [[$inst getMaster] getName]]} continue
+  lassign [$inst getLocation] x y
+  lappend flops [list $iterm $x $y]
+  incr centre_x $x
+  incr centre_y $y
+}
+set centre_x [expr {$centre_x / [llength $flops]}]
+set centre_y [expr {$centre_y / [llength $flops]}]
+
+set outlying_distance 100
+set group_span 30  ;# um across a group
+set groups {}
+foreach flop $flops {
+  lassign $flop iterm x y
+  if {[ord::dbu_to_microns [expr {abs($x - $centre_x) + abs($y - $centre_y)}]] <= $outlying_distance} continue
+  set joined 0
+  for {set index 0} {$index < [llength $groups]} {incr index} {
+    lassign [lindex $groups $index 0] first_x first_y
+    if {[ord::dbu_to_microns [expr {abs($x - $first_x) + abs($y - $first_y)}]] <= $group_span} {
+      lset groups $index 1 end+1 $iterm
+      set joined 1
+      break
+    }
+  }
+  if {!$joined} {
+    lappend groups [list [list $x $y] [list $iterm]]
+  }
+}
+
+set group_master [[ord::get_db] findMaster BUFx6f_ASAP7_75t_L]
+set index 0
+foreach group $groups {
+  set iterms [lindex $group 1]
+  set x 0
+  set y 0
+  foreach iterm $iterms {
+    lassign [[$iterm getInst] getLocation] flop_x flop_y
+    incr x $flop_x
+    incr y $flop_y
+  }
+  set buffer [odb::dbInst_create $block $group_master clock_group_buffer_$index]
+  $buffer setLocation [expr {$x / [llength $iterms]}] [expr {$y / [llength $iterms]}]
+  $buffer setPlacementStatus PLACED
+  set net [odb::dbNet_create $block clock_group_$index]
+  $net setSigType CLOCK
+  [$buffer findITerm A] connect [$block findNet clk]
+  [$buffer findITerm Y] connect $net
+  foreach iterm $iterms {
+    $iterm disconnect
+    $iterm connect $net
+  }
+  puts "Clock group buffer [$buffer getName] for [llength $iterms] flops, first [[[lindex $iterms 0] getInst] getName]"
+  incr index
+}
+detailed_placement
+
 # TREE
 # Non-default rules are left off, since repair_timing after a tree built
 # with them can stop with ODB-0445.
@@ -45,12 +114,11 @@ clock_tree_synthesis -root_buf BUFx12_ASAP7_75t_L -buf_list {BUFx12_ASAP7_75t_L}
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
-# REGISTERS FAR FROM THEIR LEAF
-# The tree builder leaves a few register groups up to 80 um from the buffer
-# that drives them, where the clock slew at the registers passes 60 ps. A
-# group more than 50 um away gets a buffer of its own at its centre.
-set leaf_master [[ord::get_db] findMaster BUFx6f_ASAP7_75t_L]
+# LEAF DISTANCE
+# A register group far from its clock buffer brings back the slew miss at
+# the registers, so the stage stops on any group more than 50 um away.
 set far_groups {}
+set clock_nets 0
 foreach net [$block getNets] {
   set driver ""
   set registers {}
@@ -58,43 +126,34 @@ foreach net [$block getNets] {
     set inst [$iterm getInst]
     if {[$iterm getIoType] eq "OUTPUT"} {
       set driver $inst
-    } elseif {[string match SDF* [[$inst getMaster] getName]]} {
-      lappend registers $iterm
+    } elseif {[string match SDF* [[$inst getMaster] getName]] && [[$iterm getMTerm] getName] eq "CLK"} {
+      lappend registers $inst
     }
   }
-  if {$driver eq "" || ![string match clkbuf_* [$driver getName]] || ![llength $registers]} continue
+  if {![llength $registers]} continue
+  if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]]} {
+    error "clock net [$net getName] of [llength $registers] registers has no buffer driving it"
+  }
+  incr clock_nets
   set x 0
   set y 0
-  foreach iterm $registers {
-    lassign [[$iterm getInst] getLocation] register_x register_y
+  foreach inst $registers {
+    lassign [$inst getLocation] register_x register_y
     incr x $register_x
     incr y $register_y
   }
-  set x [expr {$x / [llength $registers]}]
-  set y [expr {$y / [llength $registers]}]
   lassign [$driver getLocation] driver_x driver_y
-  if {[ord::dbu_to_microns [expr {abs($x - $driver_x) + abs($y - $driver_y)}]] > 50} {
-    lappend far_groups [list $net $registers $x $y]
+  set distance [ord::dbu_to_microns [expr {abs($x / [llength $registers] - $driver_x) + abs($y / [llength $registers] - $driver_y)}]]
+  if {$distance > 50} {
+    lappend far_groups [format "%s, %d registers %.1f um from %s" [$net getName] [llength $registers] $distance [$driver getName]]
   }
 }
-set index 0
-foreach group $far_groups {
-  lassign $group net registers x y
-  set buffer [odb::dbInst_create $block $leaf_master clock_leaf_buffer_$index]
-  $buffer setLocation $x $y
-  $buffer setPlacementStatus PLACED
-  set leaf [odb::dbNet_create $block clock_leaf_$index]
-  $leaf setSigType CLOCK
-  [$buffer findITerm A] connect $net
-  [$buffer findITerm Y] connect $leaf
-  foreach iterm $registers {
-    $iterm disconnect
-    $iterm connect $leaf
-  }
-  puts "Leaf buffer [$buffer getName] for [llength $registers] registers on [$net getName]"
-  incr index
+if {!$clock_nets} {
+  error "no register clock nets found"
 }
-estimate_parasitics -placement
+if {[llength $far_groups]} {
+  error "register groups more than 50 um from their clock buffer:\n[join $far_groups \n]"
+}
 
 # REGISTER ARRIVALS
 proc register_mean {} {
@@ -123,6 +182,7 @@ while {[llength $queue]} {
     set inst [$iterm getInst]
     if {![string match BUF* [[$inst getMaster] getName]]} continue
     set output [[$inst findITerm Y] getNet]
+    if {$output eq "NULL"} continue  ;# dummy load
     lassign [$inst getLocation] x y
     lappend taps [list $output $x $y [get_property [get_pins [$inst getName]/Y] arrival_max_rise]]
     lappend queue $output

@@ -1,5 +1,6 @@
 source flow/common.tcl
 source flow/corners.tcl
+source flow/reroute.tcl
 set_thread_count 8
 set flow_dir $::env(FLOW_DIR)
 set report_dir $flow_dir/reports
@@ -8,6 +9,8 @@ read_db $flow_dir/6_route.odb
 source $platform/setRC.tcl
 set_layer_rc -layer M8 -resistance 8.4e-3 -capacitance 1e-10
 set_layer_rc -layer M9 -resistance 8.9e-3 -capacitance 1e-10
+set_routing_layers -signal M2-M7 -clock M4-M7
+set_global_routing_layer_adjustment M2-M7 0.25
 set ::clock_tree_built 1
 read_constraints constraints/hayange_dpp_flow.sdc
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* *_ASAP7_75t_R ICG* DFF* SDF*_SL SDFL* DHL* DLL*}
@@ -24,29 +27,13 @@ foreach corner $corners {
 }
 report_stage 7_fix_before
 
-# SNAPSHOT
-# Each net's pins, with their cells' masters and places, are kept, so that
-# only the nets that the repair touched lose their wires.
-proc net_pins {net} {
-  set pins {}
-  foreach iterm [$net getITerms] {
-    set inst [$iterm getInst]
-    lappend pins [list [$inst getName] [[$iterm getMTerm] getName] [[$inst getMaster] getName] [$inst getLocation]]
-  }
-  return [lsort $pins]
-}
-set block [ord::get_db_block]
-set before [dict create]
-foreach net [$block getNets] {
-  if {[$net isSpecial]} continue
-  dict set before [$net getName] [net_pins $net]
-}
-
 # HOLD REPAIR
 # Delay cells go in where a hold path is short at either corner. Cells that
 # were placed before are locked, so that only new and resized cells move in
 # legalisation.
 remove_fillers
+set block [ord::get_db_block]
+set before [snapshot_nets $block]
 set placed {}
 foreach inst [$block getInsts] {
   if {[$inst getPlacementStatus] eq "PLACED"} {
@@ -67,32 +54,5 @@ foreach inst $placed {
 check_placement -verbose
 
 # REROUTE
-# The router would not keep the untouched nets' wires beside the new ones,
-# so every signal wire is taken up and the block is routed again from the
-# global routes, which change only at the repaired nets.
-set touched 0
-foreach net [$block getNets] {
-  if {[$net isSpecial]} continue
-  set name [$net getName]
-  if {!([dict exists $before $name] && [dict get $before $name] eq [net_pins $net])} {
-    incr touched
-  }
-  set wire [$net getWire]
-  if {$wire ne "NULL"} {
-    odb::dbWire_destroy $wire
-  }
-}
-puts "Nets changed by the repair: $touched"
-global_route -end_incremental -congestion_report_file $report_dir/7_fix_congestion.rpt
-detailed_route -output_drc $report_dir/7_fix_drc.rpt -verbose 1
-puts "Routing violations: [detailed_route_num_drvs]"
-check_antennas -report_file $report_dir/7_fix_antenna.rpt
-
-# FILL
-filler_placement {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R}
-check_placement -verbose
-global_connect
-check_supplies
-check_macros
-
-write_db $flow_dir/7_fix.odb
+# Only the nets whose pins changed are routed again, and fill goes back in.
+reroute_changed $block $before $report_dir/7_fix $flow_dir/7_fix.odb

@@ -6,6 +6,7 @@ import pya
 
 platform = os.path.join(os.environ["FLOW_HOME"], "platforms", "asap7")
 flow_dir = os.environ["FLOW_DIR"]
+final = os.environ.get("FINAL", "7_final")
 
 # The technology's LEF path counts from the DEF's folder, so the LEFs are
 # given here with full paths. Without them every via is lost, with only a
@@ -29,7 +30,7 @@ options.lefdef_config.read_lef_with_def = False
 
 # DEF AND CELLS
 layout = pya.Layout()
-layout.read(os.path.join(flow_dir, "7_final.def"), options)
+layout.read(os.path.join(flow_dir, f"{final}.def"), options)
 top = layout.cell("hayange_dpp")
 if top is None:
     sys.exit("no top cell hayange_dpp in the DEF")
@@ -60,5 +61,5 @@ if vias == 0:
 if errors:
     sys.exit(f"{errors} errors in the GDS")
 
-output.write(os.path.join(flow_dir, "7_final.gds"))
-print(f"written {os.path.join(flow_dir, '7_final.gds')}")
+output.write(os.path.join(flow_dir, f"{final}.gds"))
+print(f"written {os.path.join(flow_dir, f'{final}.gds')}")

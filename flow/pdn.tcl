@@ -14,20 +14,24 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # CELL GRID
 # M5 and M6 carry the supply over the rows, M7 pairs bring it up to the M8
 # and M9 straps. Every third 6.144 um stripe of M7 is kept for the buses
-# that cross the block, so the M7 pairs sit in the middle of the free
-# stripes, once every 18.432 um. A stacked via from M5 straight to M8 would
-# leave M6 pads taller than the 0.64 um that M6 allows.
+# that cross the block, so an M7 pair sits in the middle of each free
+# stripe, two in every 18.432 um. Fewer pairs leave the score banks and the
+# west edge fed through long M6 straps. A stacked via from M5 straight to M8
+# would leave M6 pads taller than the 0.64 um that M6 allows.
 set block [ord::get_db_block]
 set core_left [ord::dbu_to_microns [[$block getCoreArea] xMin]]
 set bus_stripe 6.144
 set m7_pair [expr {2 * 0.544 + 0.256}]
-set m7_offset [expr {0.048 + 3 * $bus_stripe - $m7_pair / 2 - $core_left}]
+set stripe_center [expr {0.048 + $bus_stripe / 2}]
 define_pdn_grid -name core -voltage_domains CORE -pins M9
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
-add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.256 -pitch 18.432 -offset $m7_offset
+foreach stripe {0 2} {
+  set offset [expr {$stripe_center + $stripe * $bus_stripe - $m7_pair / 2 - $core_left}]
+  add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.256 -pitch [expr {3 * $bus_stripe}] -offset $offset
+}
 add_pdn_stripe -grid core -layer M8 -width 1.92 -spacing 1.08 -pitch 6.0 -offset 2.0
 add_pdn_stripe -grid core -layer M9 -width 1.92 -spacing 1.08 -pitch 6.0 -offset 2.0
 add_pdn_connect -grid core -layers {M1 M2}
@@ -39,10 +43,13 @@ add_pdn_connect -grid core -layers {M8 M9} -cut_pitch {0.228 0.228}
 
 # MACRO GRID
 # M5 straps cross the macros' M4 supply pins and reach the M6 straps above
-# them.
+# them, at 1.08 um because each score bank draws about 8 mA through its M4
+# pins. M6 stays out of this grid. With M6 straps here the cell grid's M6
+# ends at the macros, and pdngen cannot repair the channels between the
+# occluder pairs.
 define_pdn_grid -name macros -macro -cells {fakeram_256x128 fakeram_256x64 fakeregfile_128x64} \
   -voltage_domains CORE -orient {R0 R180 MX MY} -halo {2.16 2.16 2.16 2.16}
-add_pdn_stripe -grid macros -layer M5 -width 0.12 -spacing 0.072 -pitch 2.16 -offset 0.6
+add_pdn_stripe -grid macros -layer M5 -width 0.12 -spacing 0.072 -pitch 1.08 -offset 0.6
 add_pdn_connect -grid macros -layers {M4 M5}
 add_pdn_connect -grid macros -layers {M5 M6}
 

@@ -68,3 +68,32 @@ fail. The bad inputs were throwaway copies under ``build/`` and are not kept.
      - a build folder holding the shifted-stripe database, with no pending
        row for the check
      - ``FAIL m7_reservation``, the other five pass, exit 1
+   * - ``make bench-raster8``
+     - a copy of the RTL whose top passes width 16 to the raster whatever
+       its own parameter; a copy of the bench that expects 4 cycles per bin
+       from a block at width 8
+     - all 12 runs fail, ``BENCH FAIL raster of 512 bins took 2064
+       cycles`` in the workload; ``BENCH FAIL raster takes 8 cycles per bin
+       at width 16``
+   * - ``make gate-check``
+     - a copy of the RTL with the enable of the input register's clock gate
+       forced on (``accept | 1'b1``), made by ``sed``. The twelve runs of the
+       signed-off bench all pass on that copy.
+     - ``GATE CHECK FAIL input register clocked without an accepted word``
+       in ``workload`` and ``reset_min`` seed 5. The target repeats this on
+       every call before it runs the real RTL.
+   * - ``make eco-case-frozen``
+     - the ECO's bench on the ECO's own RTL, where the farther pair is not
+       culled; the ECO's ``workload`` run on the frozen RTL, whose first
+       wrong cull is another pair's
+     - ``expected a failure matching ...``, got ``BENCH PASS``; the same
+       line with the other pair's ``BENCH FAIL verdict`` line, exit 1
+   * - ``make eco-bench`` (ECO copy in Verilator)
+     - the ECO's bench and model on the frozen RTL
+     - all 12 runs fail, each on a verdict with cull 1 where the ECO's
+       model expects 0
+   * - DISCARD case check in ``forward`` (ECO bench)
+     - a copy of the case with the farther pair's nearest depth at 0x2000,
+       in front of the discarding pair
+     - ``BENCH FAIL DISCARD case does not hide the farther pair behind a
+       first-ranked discarding pair``

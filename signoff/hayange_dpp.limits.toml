@@ -57,3 +57,8 @@ max = 7
 [[goal]]
 figure = "bench_raster_cycles_per_bin"
 max = 8
+
+[[goal]]
+figure = "die_area_um2"
+min = 46441
+max = 46442

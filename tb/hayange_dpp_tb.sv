@@ -11,6 +11,15 @@ module hayange_dpp_tb;
   localparam int RASTER_LATENCY  = 22;   // six-edge drain plus the raster's 16
   localparam int SETTLE_CYCLES   = 12;
 
+  // Only the raster-8 build defines BENCH_RASTER_WIDTH. The signed-off bench
+  // must not override a parameter, so it runs the design's own width.
+`ifdef BENCH_RASTER_WIDTH
+  localparam int RASTER_WIDTH = `BENCH_RASTER_WIDTH;
+`else
+  localparam int RASTER_WIDTH = 16;
+`endif
+  localparam int RASTER_STEPS = 64 / RASTER_WIDTH;   // raster cycles per bin
+
   // PORTS
   logic         clk = 1'b0;
   logic         rst_n;
@@ -24,7 +33,11 @@ module hayange_dpp_tb;
   logic [7:0]   scan_in;
   logic [7:0]   scan_out;
 
-  hayange_dpp dut (
+  hayange_dpp
+`ifdef BENCH_RASTER_WIDTH
+    #(.RASTER_WIDTH (RASTER_WIDTH))
+`endif
+  dut (
     .clk           (clk),
     .rst_n         (rst_n),
     .tiler_valid   (tiler_valid),
@@ -529,7 +542,7 @@ module hayange_dpp_tb;
       packet_edge = at;
       case (packet_kind)
         1:       packet_deadline = at + 200;
-        2:       packet_deadline = at + 48 + 8 * model.count;
+        2:       packet_deadline = at + 48 + 2 * RASTER_STEPS * model.count;
         default: packet_deadline = at + 24;
       endcase
       return;
@@ -616,7 +629,7 @@ module hayange_dpp_tb;
     if (packet_kind == 1 && elapsed < 128)
       fail($sformatf("CLEAR took %0d cycles", elapsed));
     if (packet_kind == 2) begin
-      if (elapsed < 4 * model.count)
+      if (elapsed < RASTER_STEPS * model.count)
         fail($sformatf("raster of %0d bins took %0d cycles", model.count, elapsed));
       raster_cycles = elapsed;
       raster_count = model.count;
@@ -821,6 +834,7 @@ module hayange_dpp_tb;
     // WORKLOAD
     task test_workload();
       int visible;
+      int raster_per_bin;
       stim.gen_width = 16;
       stim.gen_phase = 1'b0;
       stim.build_bins(0, MAX_BINS - 1, 1, 8, 1'b1);
@@ -842,8 +856,10 @@ module hayange_dpp_tb;
       $display("FIGURE build_rate_pct %0d", build_rate);
       $display("FIGURE test_rate_pct %0d", test_rate);
       $display("FIGURE verdict_latency_cycles %0d", max_latency);
-      $display("FIGURE raster_cycles_per_bin %0d",
-               (raster_cycles - RASTER_LATENCY + raster_count / 2) / raster_count);
+      raster_per_bin = int'((raster_cycles - RASTER_LATENCY + raster_count / 2) / raster_count);
+      $display("FIGURE raster_cycles_per_bin %0d", raster_per_bin);
+      if (raster_per_bin != RASTER_STEPS)
+        fail($sformatf("raster takes %0d cycles per bin at width %0d", raster_per_bin, RASTER_WIDTH));
     endtask
 
     // BACK-TO-BACK PAIRS TO ONE BIN

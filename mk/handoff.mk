@@ -1,0 +1,91 @@
+# HAND-OFF VIEWS
+# The same rules write two sets: the frozen one from the signed-off database
+# and the ECO one from the ECO database, each into its flow folder's own
+# handoff folder, with its own stamps, logs and reports.
+ECO_FLOW_DIR ?= build/eco/flow
+HANDOFF_TIME = /usr/bin/time -f "$(2): %e s, %M kB peak" -o $(1)/$(2).time
+
+.PHONY: handoff handoff-frozen handoff-eco
+
+handoff: handoff-frozen handoff-eco
+
+# $(1) set, $(2) database, $(3) GDS, $(4) flow folder
+define handoff_set
+handoff-$(1): $(addprefix $(4)/handoff/hayange_dpp,.lef .v .spef .gds _func.sdc _shift.sdc _slow.lib _fast.lib) \
+  $(4)/reports/handoff_check_slow.rpt $(4)/reports/handoff_check_fast.rpt
+
+# STAMPS
+$(4)/stamps/handoff_layout: $(2) FORCE
+	@mkdir -p $$(@D)
+	$$(call stamp,$(2) flow/handoff.tcl flow/outline.tcl $(FLOW_COMMON))
+
+$(4)/stamps/handoff_sdc: $(2) $(4)/handoff/hayange_dpp.spef FORCE
+	@mkdir -p $$(@D)
+	$$(call stamp,$$(filter-out FORCE,$$^) flow/handoff_sdc.tcl flow/corners.tcl $(FLOW_COMMON) $(SDC) /opt/signoff/sdc.tcl)
+
+$(4)/stamps/handoff_model: $(2) $(4)/handoff/hayange_dpp.spef $(4)/handoff/timing_model_func.sdc FORCE
+	@mkdir -p $$(@D)
+	$$(call stamp,$$(filter-out FORCE,$$^) flow/handoff.tcl flow/corners.tcl scripts/port_timing.tcl $(FLOW_COMMON))
+
+$(4)/stamps/handoff_gds: $(3) FORCE
+	@mkdir -p $$(@D)
+	$$(call stamp,$(3))
+
+$(4)/stamps/handoff_check: $(2) $(addprefix $(4)/handoff/,hayange_dpp.lef hayange_dpp.v hayange_dpp.spef \
+    hayange_dpp_func.sdc timing_model_func.sdc hayange_dpp_slow.lib hayange_dpp_fast.lib) FORCE
+	@mkdir -p $$(@D)
+	$$(call stamp,$$(filter-out FORCE,$$^) scripts/check_views.tcl scripts/port_timing.tcl scripts/check_items.tcl flow/corners.tcl $(FLOW_COMMON))
+
+# ABSTRACT, NETLIST AND PARASITICS
+$(addprefix $(4)/handoff/hayange_dpp,.lef .v .spef) &: $(4)/stamps/handoff_layout
+	@mkdir -p $(4)/handoff $(4)/logs
+	$$(call HANDOFF_TIME,$(4)/logs,handoff_layout) env VIEW=layout DB=$(2) HANDOFF_DIR=$(4)/handoff \
+	  $(OPENROAD) flow/handoff.tcl > $(4)/logs/handoff_layout.log
+	@grep -E '^(Abstract|Netlist|Parasitics):' $(4)/logs/handoff_layout.log
+	@cat $(4)/logs/handoff_layout.time
+
+# CONSTRAINTS
+# Each mode is written in a session of its own, then read back in another.
+$(addprefix $(4)/handoff/,hayange_dpp_func.sdc hayange_dpp_shift.sdc timing_model_func.sdc) &: $(4)/stamps/handoff_sdc
+	for mode in func shift; do \
+	  for step in write read; do \
+	    $$(call HANDOFF_TIME,$(4)/logs,handoff_sdc_$$$${mode}_$$$$step) env MODE=$$$$mode STEP=$$$$step DB=$(2) \
+	      HANDOFF_DIR=$(4)/handoff $(OPENROAD) flow/handoff_sdc.tcl > $(4)/logs/handoff_sdc_$$$${mode}_$$$$step.log; \
+	  done; \
+	done
+	@grep -h '^Constraints' $(4)/logs/handoff_sdc_*.log
+
+# TIMING MODELS
+# Each corner is written in a session that reads that corner alone, since
+# with both read the fast model gets the slow clock to output.
+$(addprefix $(4)/handoff/hayange_dpp_,slow.lib fast.lib): $(4)/handoff/hayange_dpp_%.lib: $(4)/stamps/handoff_model
+	$$(call HANDOFF_TIME,$(4)/logs,handoff_$$*) env VIEW=$$* DB=$(2) HANDOFF_DIR=$(4)/handoff \
+	  $(OPENROAD) flow/handoff.tcl > $(4)/logs/handoff_$$*.log
+	@grep -E '^Model' $(4)/logs/handoff_$$*.log
+	@cat $(4)/logs/handoff_$$*.time
+
+$(4)/handoff/hayange_dpp.gds: $(4)/stamps/handoff_gds
+	@mkdir -p $(4)/handoff
+	cp $(3) $$@
+
+# VIEW CHECK
+# The flat block is timed in one session and the views in another, at each
+# corner.
+$(addprefix $(4)/reports/handoff_check_,slow.rpt fast.rpt): $(4)/reports/handoff_check_%.rpt: $(4)/stamps/handoff_check
+	@mkdir -p $(4)/reports
+	env PART=flat CORNER=$$* DB=$(2) HANDOFF_DIR=$(4)/handoff FIGURES=$(4)/reports/handoff_flat_$$*.txt \
+	  $(OPENROAD) scripts/check_views.tcl > $(4)/logs/handoff_check_$$*_flat.log || \
+	  { tail -3 $(4)/logs/handoff_check_$$*_flat.log; exit 1; }
+	env PART=views CORNER=$$* HANDOFF_DIR=$(4)/handoff FIGURES=$(4)/reports/handoff_flat_$$*.txt \
+	  $(OPENROAD) scripts/check_views.tcl > $(4)/logs/handoff_check_$$*_views.log || \
+	  { grep -E '^(FAIL|VIEWS)' $(4)/logs/handoff_check_$$*_views.log; exit 1; }
+	grep -hE '^(PASS|FAIL|NOTE|FLAT|VIEWS)' $(4)/logs/handoff_check_$$*_flat.log $(4)/logs/handoff_check_$$*_views.log | tee $$@.new
+	@mv $$@.new $$@
+endef
+
+$(eval $(call handoff_set,frozen,$(FLOW_DIR)/7_fix.odb,$(FLOW_DIR)/7_final.gds,$(FLOW_DIR)))
+# The ECO flow calls make again with its own folder as FLOW_DIR, where the
+# two sets would be one.
+ifneq ($(abspath $(ECO_FLOW_DIR)),$(abspath $(FLOW_DIR)))
+$(eval $(call handoff_set,eco,$(ECO_FLOW_DIR)/8_eco.odb,$(ECO_FLOW_DIR)/8_eco.gds,$(ECO_FLOW_DIR)))
+endif
