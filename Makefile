@@ -175,19 +175,31 @@ early: $(FLOW_DIR)/4_place.odb
 # The whole sign-off run on the final database and GDS, and the project's
 # own checks beside it. Both run whatever the other gives.
 SIGNOFF_DIR := build/signoff/hayange_dpp
+ECO_SIGNOFF_DIR := build/signoff/hayange_dpp_eco
 # SIGNOFF_FLAGS=--record renews runs/signoff.csv.
 SIGNOFF_FLAGS ?=
 
 .PHONY: signoff own-checks
 
-signoff: gds fix
+signoff: gds fix eco
+	mkdir -p build/signoff
 	status=0; \
-	signoff run $(SIGNOFF_CONFIG) -j 6 --out $(SIGNOFF_DIR) $(SIGNOFF_FLAGS) || status=1; \
-	bash scripts/signoff_checks.sh || status=1; \
+	signoff run $(SIGNOFF_CONFIG) -j 6 --out $(SIGNOFF_DIR) $(SIGNOFF_FLAGS) > $(SIGNOFF_DIR).log 2>&1 & frozen=$$!; \
+	signoff run $(ECO_SIGNOFF_CONFIG) -j 6 --out $(ECO_SIGNOFF_DIR) $(SIGNOFF_FLAGS) > $(ECO_SIGNOFF_DIR).log 2>&1 & eco=$$!; \
+	wait $$frozen || status=1; \
+	wait $$eco || status=1; \
+	tail -n 4 $(SIGNOFF_DIR).log $(ECO_SIGNOFF_DIR).log; \
+	$(MAKE) own-checks || status=1; \
 	exit $$status
 
-own-checks: gds fix
-	bash scripts/signoff_checks.sh
+# The project's own checks on both databases.
+own-checks: gds fix eco
+	status=0; \
+	bash scripts/signoff_checks.sh || status=1; \
+	env DATABASE=$(ECO_FLOW_DIR)/8_eco.odb SPEF=$(ECO_FLOW_DIR)/8_eco.spef DESIGN_JSON=$(ECO_DESIGN_JSON) \
+	  CHAIN_REPORT=$(ECO_REPORTS)/8_eco_scan_chains.txt ECO_APPLIED=1 OWN_CHECKS_DIR=build/signoff/own_eco \
+	  bash scripts/signoff_checks.sh || status=1; \
+	exit $$status
 
 # CONTINUOUS INTEGRATION
 # Each sign-off call prints PARTIAL at best and exits non-zero on FAIL.

@@ -2,56 +2,168 @@ Hayange-DPP integration
 =======================
 
 Hayange-DPP is the occluder depth pre-pass of one binning pipeline, between
-the tiler and the parameter-buffer writer. It is one flat ASAP7 block of about
-50,000 cells and twenty SRAM macros, with one clock (``clk``) at 850 MHz
-(1176 ps) at the slow corner. The GPU top takes it as a hard block, and its
-ports and their protocol are specified in ``interface.rst``.
+the tiler and the parameter-buffer writer. It is one flat ASAP7 block with
+twenty SRAM macros and one clock (``clk``) at 850 MHz (1176 ps) at the slow
+corner. The GPU top takes it as a hard block. Its ports and their protocol
+are specified in Hayange-DPP interface, section Ports.
 
 Hand-off views
 --------------
 
-``make handoff`` writes the views from the final routed database
-(``7_fix.odb``) and the GDS (``7_final.gds``) into ``build/flow/handoff/``, or
-``$(FLOW_DIR)/handoff/`` when ``FLOW_DIR`` is set. The views are written again
-when the database or the scripts that write them change.
+We hand off two sets of views, written by the same rules:
 
-=========================== ====================================================
-File                        Contents
-=========================== ====================================================
-``hayange_dpp.lef``         Abstract from ``write_abstract_lef``: outline, pins
-                            and obstructions
-``hayange_dpp_slow.lib``    Timing model at SS (0.63 V, 100 C), func mode
-``hayange_dpp_fast.lib``    Timing model at FF (0.77 V, 0 C), func mode
-``hayange_dpp.v``           Routed netlist for simulation and STA, without taps,
-                            fillers, decaps or supply pins
-``hayange_dpp.spef``        Parasitics extracted from the routed database with
-                            the kit's ``rcx_patterns.rules``
-``hayange_dpp_func.sdc``    Constraints of the functional mode
-``hayange_dpp_shift.sdc``   Constraints of the scan shift mode
-``hayange_dpp.gds``         Layout
-``timing_model_func.sdc``   The func constraints that the models were written
-                            with (see below)
-=========================== ====================================================
+* the frozen set, from the signed-off database of run 8
+  (``build/flow/7_fix.odb`` and ``build/flow/7_final.gds``), into
+  ``build/flow/handoff/``;
+* the ECO set, from the ECO database (``build/eco/flow/8_eco.odb`` and
+  ``build/eco/flow/8_eco.gds``), into ``build/eco/flow/handoff/``.
 
-The abstract has one pin for each of the 231 signal ports and one each for
-VDD and VSS. The Liberty cell is ``hayange_dpp`` in the libraries
-``hayange_dpp_slow`` and ``hayange_dpp_fast``. Its ``clk`` pin is the clock
-and carries the minimum and maximum insertion delay of the block's tree.
+``make handoff-frozen`` and ``make handoff-eco`` write one set each, and
+``make handoff`` both. A set is written again when the content of its
+database, its GDS or a script that writes it changes. The ECO database is
+made by ``make eco``, so the ECO set needs that first.
 
-We write each model in an OpenROAD session that reads only its own corner's
-libraries and the extracted parasitics. With both corners read,
-``write_timing_model`` gives the fast model the slow clock to output, which
-would hide hold violations at the top. ``make handoff`` stops if the fast
-model's clock to output on ``verdict_valid`` is above 0.8 of the slow model's.
-The kit's fast cells take about 0.6 of the slow delay.
+========================= =====================================================
+File                      Contents
+========================= =====================================================
+``hayange_dpp.lef``       Abstract: outline, 231 signal pins, VDD and VSS on
+                          M9, obstructions, with the M7 bus stripes left open
+``hayange_dpp_slow.lib``  Timing model at SS (0.63 V, 100 C), func mode
+``hayange_dpp_fast.lib``  Timing model at FF (0.77 V, 0 C), func mode
+``hayange_dpp.v``         Routed netlist, without taps, fillers, decaps or
+                          supply pins
+``hayange_dpp.spef``      Parasitics of the routed database, for SS and FF
+``hayange_dpp_func.sdc``  Constraints of the functional mode
+``hayange_dpp_shift.sdc`` Constraints of the scan shift mode
+``timing_model_func.sdc`` The func constraints that the models are written from
+``hayange_dpp.gds``       Layout, with empty macro cells
+========================= =====================================================
 
-``write_timing_model`` also counts the driving cell of ``clk`` into every arc
-(75 ps at SS on the clock to output of ``verdict_valid``). The models are
-therefore written against ``timing_model_func.sdc``, a copy of the func
-constraints without the ``set_driving_cell`` line. No input of the models has
-a driver, and the top times its own drivers.
+The view check of each set writes ``handoff_check_slow.rpt`` and
+``handoff_check_fast.rpt`` into the reports folder of the set's flow folder
+(``build/flow/reports/`` for the frozen set).
 
-One extraction serves both corners, since the kit has a single RC corner.
+Using the views
+---------------
+
+* Floorplan and routing use the abstract. Its pins lie on the edges given
+  below, and the top routes over the block only in the M7 bus stripes.
+* Timing at the top reads ``hayange_dpp_slow.lib`` into its slow corner and
+  ``hayange_dpp_fast.lib`` into its fast one. The cell is ``hayange_dpp``.
+* A flat run reads ``hayange_dpp.v`` beside the top's netlist, the kit's
+  Liberty, and ``hayange_dpp.spef`` with ``read_spef -path`` for the block's
+  instance, at each corner.
+* The GDS merges into the top's. Its macro cells are empty, like the kit's.
+* The block alone is timed with the two mode SDCs, which need nothing
+  outside the views.
+
+The kit's extraction rules hold a single RC corner, so one SPEF serves both
+timing corners, as it does in sign-off. ``make handoff`` stops if the rules
+ever hold more.
+
+Timing models
+-------------
+
+Each model is written by ``write_timing_model`` in an OpenROAD session that
+reads only its own corner's libraries and the extracted parasitics. With both
+corners read, the fast model gets the slow clock to output, which hides hold
+at the top. The constraints that the models are written from have no
+driving cell and no port loads:
+
+* A driving cell on ``clk`` is counted into every arc. The func SDC's
+  ``BUFx2_ASAP7_75t_R`` added 72.1 ps at SS to the clock to output of
+  ``verdict_valid``.
+* With the func loads kept, the clock to output tables rose by up to 27.6 ps
+  (``verdict_data[13]``, 10 fF), since the load is then in every table point
+  and the top adds its own as well.
+
+Both figures come from trials on the run 8 database.
+
+We then change three things in what ``write_timing_model`` writes, because
+the view check found them wrong:
+
+* Its setup and hold values leave out every derate. They are replaced by
+  the block's own figures with the SDC's derates (5% on cells and nets, 10%
+  on the macros). The largest change was 31.8 ps at SS (setup of
+  ``tiler_data[169]``) and 18.8 ps at FF.
+* Its clock to output tables take the block's own wire to the pin as the
+  pin's capacitance and add the outside load at the driver, which misses
+  that load's delay through the wire (6.1 ps on ``scan_out[1]`` at 4 fF, which
+  sits behind 18 fF of wire). Each table is fitted to the block's arrivals at
+  no outside load and at 11.52 fF.
+* VDD and VSS come out as signal inputs and are written as supply pins.
+
+The clock to output tables stay underated. The top's own cell derates apply
+to them as to any cell and give the block's derated arrival, so the block's
+instance must get the same derates as the top's cells and no more. Setup and
+hold values carry the block's derates already, and the top must not derate
+them again (no ``-cell_check`` derate on the block).
+
+The setup and hold values are scalars taken with a sharp edge at the pin.
+A slow edge from the top's driver makes the first gate inside slower, which
+the model does not show. We have not measured it.
+
+The ``clk`` pin carries the block's insertion delay as its minimum and
+maximum clock tree path:
+
+====== ============= =============
+Corner Minimum       Maximum
+====== ============= =============
+SS     169.9 ps      360.0 ps
+FF     100.4 ps      222.1 ps
+====== ============= =============
+
+These are underated rising figures from the run 8 database. With ideal
+clocks, OpenSTA takes the model's clock tree delay out of its arcs, so the
+block's registers are timed as if the ideal edge reached them. Once the top's
+tree is built and clocks are propagated, every arc counts from the block's
+``clk`` pin.
+
+View check
+----------
+
+``scripts/check_views.tcl`` runs in ``make handoff`` at each corner of each
+set, in two sessions. The first times the routed database flat, with the
+set's SPEF, the constraints that the models are written from and the func
+loads. The second reads the abstract and the model back into an empty top
+with the block's ports, times it with a propagated clock, the func loads and
+the func SDC's cell derates, and compares. It fails on:
+
+* a netlist port that the database, the abstract or the model lacks, has
+  with another direction, or has in excess, and supply pins other than VDD
+  and VSS in either view;
+* an M7 obstruction of the abstract inside a bus stripe of the database;
+* a flat port path without an arc in the model, or an arc without a path;
+* a setup, hold or clock to output figure that differs from the flat one by
+  more than 1 ps, bit by bit, reported by each bus's worst bit.
+
+The 1 ps tolerance is under a quarter of the block's least hold slack
+(4.4 ps at FF in run 8). The setup and hold values are the block's own, and
+the clock to output tables are fitted at two loads, so what is left is
+their curvature between them. The check on the run 8 database passed at
+both corners, with differences of 0.6 ps at most (``scan_out[3]`` at SS).
+
+Hold at the top
+~~~~~~~~~~~~~~~
+
+A model has one clock to output table for each edge, written from the
+latest path, and the top reads its earliest arrival from the same table.
+Where the block's earliest path to an output is shorter, hold at the top is
+met by less than it shows. The view check reports the shortfall of each
+output group. On the run 8 database:
+
+==================== ========= =========
+Outputs              SS        FF
+==================== ========= =========
+``verdict_valid``    114.8 ps  62.4 ps
+``tiler_ready``      85.9 ps   53.2 ps
+``verdict_data``     21.6 ps   10.3 ps
+``scan_out``         19.1 ps   10.5 ps
+==================== ========= =========
+
+The top must keep this much more hold slack at the registers that these
+outputs reach, or time them flat. For the ECO set the figures come from its
+view check's report.
 
 Outline and pins
 ----------------
@@ -68,8 +180,52 @@ Ports                                                        Edge  Layer
 ============================================================ ===== =====
 
 The south pins sit in the wider gap in the middle of the south row of depth
-macros. The macros are placed in two rows along the north and south core
-edges, and the logic lies in the band between them.
+macros.
+
+Port budgets
+------------
+
+Port delays count from the register nearest the block's mean clock
+arrival. The hand-off SDCs name that register's clock pin
+(``score_record[39]$_DFF_P_/CLK`` on the run 8 database), whose clock
+arrives at 371.8 ps at SS and 209.2 ps at FF, against register means of
+371.4 and 209.6 ps. The source SDCs find it with ``at_mean_arrival``
+from the sign-off installation, and the hand-off copies write it in, so a
+tool that reads them needs nothing else.
+
+In func mode the budgets split the 1176 ps period as below. Outside is the
+input or output delay of the SDC, and inside is the rest of the period.
+
+================================================================ ======= ======
+Ports                                                            Outside Inside
+================================================================ ======= ======
+``tiler_valid`` and ``tiler_data`` in, ``tiler_ready`` out       470 ps  706 ps
+``verdict_ready`` in, ``verdict_valid`` and ``verdict_data`` out 590 ps  586 ps
+``scan_in`` in, ``scan_out`` out                                 590 ps  586 ps
+================================================================ ======= ======
+
+The SDCs drive every input from a ``BUFx2_ASAP7_75t_R`` and load
+``tiler_ready`` and ``scan_out`` with 4 fF and the verdict outputs with 10 fF.
+In shift mode the clock is 10 ns (100 MHz), and every tiler, verdict and scan
+port, ``scan_en`` among them, has 3 ns outside the block.
+
+Read alone, the func copy gives the figures of sign-off in run 8 (setup
++19.6 ps at SS, hold +4.4 ps at FF). The shift copy gives +51.7 ps of setup
+at SS. A session at SS alone picks another register for the shift source
+and gives +50.5 ps, as sign-off did in run 8, since sign-off times each
+corner alone and the copy keeps the one register that is nearest the mean
+at both corners.
+
+Clock and reset
+---------------
+
+``clk`` is the only clock. ``rst_n`` is asynchronous and feeds only the
+first flop of a two-flop synchronizer. The block bounds the wire from the pin
+to that flop to 500 ps and gives it no hold check. The model shows this flop
+as a setup arc on ``rst_n`` (-267.0 ps at SS, -164.0 ps at FF on the run 8
+database). The synchronizer resolves any arrival, so the top can time
+``rst_n`` by its own reset scheme. ``scan_en`` is held low in func mode and
+has no arc in the models.
 
 Power
 -----
@@ -79,14 +235,22 @@ run north to south over the whole core height, 1.92 µm wide at a pitch of
 6 µm for each net, so a VDD and a VSS strap alternate every 3 µm. VSS straps
 are centred at x = 4.16 + 6k µm and VDD straps at x = 7.16 + 6k µm. M8
 carries straps of the same size east to west, and neither layer carries
-signals.
+signals. The abstract obstructs M9 over the whole core.
 
-The top connects its grid to the M9 straps. Our static IR analysis assumes
-that the GPU grid feeds them from one bump of each rail every 50 µm in both
-directions (placed every 54 µm across in the analysis, see ``plan.rst``),
-with the macros at their full power (36 mW in all), and it allows 3% of the
-supply on each rail for this block alone. The top must feed the straps at
-least that densely, or that budget no longer holds.
+We assume that the GPU grid feeds the M9 straps from one bump of each rail
+every 50 µm in both directions (Hayange-DPP plan, Routing layers and power).
+Sign-off's IR analysis places the bumps on their rail's straps every 54 µm
+across, VDD from x = 19.16 µm and VSS from x = 46.16 µm, at y = 35, 85 and
+135 µm, with the macros at their full power (36 mW in all). Its limit is 3%
+of the supply on each rail for this block alone.
+
+Sign-off in run 8 measured 2.07% on VDD (14.5 mV) and 2.96% on VSS
+(20.7 mV), both worst at score bank 0. In the chip the drops add: whatever
+the top's grid loses between its bumps and the block's straps comes on top
+of the block's own drop. The top's budget at the block is therefore the
+chip's limit less 2.07% on VDD and 2.96% on VSS, and these figures hold only
+if the top feeds the straps at least as densely as assumed. For the ECO set
+the block's drop is that of its own sign-off run.
 
 M7 bus stripes
 --------------
@@ -100,46 +264,24 @@ full height of the die. Stripe k (k = 0 to 14) spans
    x = 6.192 + 18.432 k  to  12.336 + 18.432 k  µm
 
 The 15 stripes take 92.16 µm, or 33.8% of the width. The block routes no wire
-of its own in them. Its M7 signal wiring and its M7 supply straps, one VDD and
-VSS pair every 18.432 µm in the middle of the free stripes, stay in the other
-two thirds.
+of its own in them, and its M7 supply straps stay in the other two thirds.
+The flow keeps the stripes free with M7 obstructions, which are taken out
+before the abstract is written. The view check on the run 8 database found
+none of the abstract's 60 M7 obstructions inside a stripe.
 
-The flow keeps the stripes free with M7 obstructions. They are taken out
-before the abstract is written, so the abstract leaves the stripes open to
-the top's buses.
+Estimates
+---------
 
-Timing
-------
-
-Both mode SDCs source ``/opt/signoff/sdc.tcl`` for ``at_mean_arrival``, which
-counts every port delay from the register nearest the block's mean clock
-arrival. A tool that reads them needs that file.
-
-In func mode the port budgets split the 1176 ps period as below. Outside is
-the input or output delay of the SDC, and inside is the rest of the period.
-
-================================================================ ======= ======
-Ports                                                            Outside Inside
-================================================================ ======= ======
-``tiler_valid`` and ``tiler_data`` in, ``tiler_ready`` out       470 ps  706 ps
-``verdict_ready`` in, ``verdict_valid`` and ``verdict_data`` out 590 ps  586 ps
-``scan_in`` in, ``scan_out`` out                                 590 ps  586 ps
-================================================================ ======= ======
-
-The SDCs drive every input from a ``BUFx2_ASAP7_75t_R`` and load
-``tiler_ready`` and ``scan_out`` with 4 fF and the verdict outputs with 10 fF.
-``rst_n`` is asynchronous. Its only timing is a 500 ps maximum delay from the
-pin to the first flop of the reset synchronizer, and it has no hold check.
-
-In shift mode the clock is 10 ns (100 MHz) and ``scan_en`` is held high. The
-tiler, verdict and scan ports have 3 ns outside the block.
-
-Macro estimates
----------------
-
-All macro timing rests on the kit's abstract SRAM views
+All macro figures rest on the kit's abstract SRAM views
 (``fakeram_256x128``, ``fakeram_256x64`` and ``fakeregfile_128x64``). Their
-Liberty is typical only (218 ps clock to output, 50 ps setup and hold), read
-into both corners and derated by 10%, and their GDS cells are empty. Every
-figure that involves a macro, in the timing models as in our own reports, is
-therefore an estimate, and the GDS holds no macro layout.
+Liberty has one typical view (218 ps clock to output, 50 ps setup and hold),
+read into both corners and derated by 10%, and their GDS cells are empty.
+The following are therefore estimates:
+
+* the block's internal slack at every corner, which the top relies on;
+* the power and the IR drop, whose macro power is the assumed figure of the
+  requirements (2.5, 1.5 and 1.0 mW a macro) added to the Liberty power;
+* the GDS, in which DRC and LVS see only the macros' LEF pins.
+
+The port arcs of the models do not involve a macro. In a trial on the run 8
+database, none of the 847 port paths at SS started or ended at a macro pin.

@@ -8,6 +8,7 @@ foreach macro {fakeram_256x128 fakeram_256x64 fakeregfile_128x64} {
   read_lef $platform/lef/$macro.lef
 }
 read_def $::env(DEF)
+set_routing_layers -signal M2-M7 -clock M4-M7
 
 # FILL
 filler_placement {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R}

@@ -1,6 +1,6 @@
 source flow/common.tcl
 set view $::env(VIEW)
-set handoff_dir $::env(FLOW_DIR)/handoff
+set handoff_dir $::env(HANDOFF_DIR)
 
 # LIBRARIES
 # A timing model takes its corner's libraries alone. With both corners read,
@@ -80,7 +80,14 @@ if {$view eq "layout"} {
     [expr {[llength [$block getInsts]] - $left_out}] $left_out]
 
   # PARASITICS
-  extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+  # The kit's rules hold one RC corner, so one extraction serves SS and FF.
+  # Rules with more corners would need a SPEF for each.
+  set rules $platform/rcx_patterns.rules
+  set rc_corners [regexp -all -line {^DensityModel } [read [open $rules]]]
+  if {$rc_corners != 1} {
+    error "$rules holds $rc_corners RC corners"
+  }
+  extract_parasitics -ext_model_file $rules
   write_spef $handoff_dir/hayange_dpp.spef
   set spef_nets [regexp -all -line {^\*D_NET } [read [open $handoff_dir/hayange_dpp.spef]]]
   puts [format "Parasitics: %d nets of %d" $spef_nets [llength [$block getNets]]]
@@ -96,100 +103,158 @@ if {$view eq "layout"} {
   set model_file $handoff_dir/hayange_dpp_$view.lib
   write_timing_model -library_name hayange_dpp_$view -cell_name hayange_dpp $model_file
 
-  # MODEL CONTENTS
-  # The timing types of each pin, and the first load and delay of its
-  # rising clock to output table.
-  proc read_model {file} {
-    set types [dict create]
-    set rise [dict create]
-    set pin ""
-    set in_rise 0
-    foreach line [split [read [open $file]] \n] {
-      if {[regexp {^\s*pin\("([^"]+)"\)} $line -> pin]} {
-        set in_rise 0
-      } elseif {[regexp {clock : true;} $line]} {
-        dict lappend types $pin clock
-      } elseif {[regexp {timing_type : (\w+);} $line -> type]} {
-        dict lappend types $pin $type
-      } elseif {[regexp {^\s*cell_rise\(} $line]} {
-        set in_rise 1
-      } elseif {$in_rise && [regexp {index_1\("([\d.]+)} $line -> load]} {
-        dict set rise $pin load $load
-      } elseif {$in_rise && [regexp {values\("([\d.-]+)} $line -> delay]} {
-        dict set rise $pin delay $delay
-        set in_rise 0
+  # BLOCK FIGURES
+  # write_timing_model leaves out every set_timing_derate, so its setup and
+  # hold values are those of an underated block, up to 32 ps short at SS.
+  # They are replaced by the block's own figures with the SDC's derates.
+  source scripts/port_timing.tcl
+  set figures {}
+  foreach port [all_inputs] {
+    set figures [dict merge $figures [input_figures $port]]
+  }
+
+  # Its clock to output tables take the block's wire to the pin as the pin's
+  # capacitance and add the outside load to the driver alone, so they miss
+  # that load's delay through the wire (6 ps on scan_out at 4 fF, behind
+  # 18 fF of wire). Each table is fitted to the block's own arrivals with no
+  # outside load and with a probe load just above the func loads, and the
+  # view check tests the fit at those loads. The tables stay underated, since
+  # the top's cell derates apply to them as to any cell, so the block's
+  # figures are taken back by the late derate, which is the same on cells
+  # and nets.
+  set late [regexp -all -inline -line {^set_timing_derate -late -(?:cell|net)_delay [\d.]+$} \
+    [read [open $handoff_dir/timing_model_func.sdc]]]
+  if {[llength $late] != 2 || [lindex $late 0 end] != [lindex $late 1 end]} {
+    error "no single late derate for cells and nets in timing_model_func.sdc"
+  }
+  set late [lindex $late 0 end]
+  set probe 11.52
+  set unloaded {}
+  foreach port [all_outputs] {
+    dict for {key value} [output_figures $port] {
+      if {[lindex $key 1] eq "late"} {
+        dict set unloaded $key [expr {$value / $late}]
       }
     }
-    return [list $types $rise]
   }
-  lassign [read_model $model_file] types rise
+  # A load set after read_spef is timed wrongly until the parasitics are
+  # read again.
+  set_load $probe [all_outputs]
+  read_spef -corner $view $handoff_dir/hayange_dpp.spef
+  foreach port [all_outputs] {
+    dict for {key value} [output_figures $port] {
+      if {[lindex $key 1] eq "late"} {
+        dict set figures $key [expr {$value / $late}]
+      }
+    }
+  }
 
-  # DISCARD and the reserved bits (tiler_data[175:172]) reach no flop, and
-  # verdict_data[5:0] is tied low, so these ports have no arcs.
-  set no_arcs {}
-  foreach bit {172 173 174 175} {
-    lappend no_arcs tiler_data\[$bit\]
-  }
-  foreach bit {0 1 2 3 4 5} {
-    lappend no_arcs verdict_data\[$bit\]
+  proc interpolate {loads values load} {
+    set last [expr {[llength $loads] - 2}]
+    for {set i 0} {$i < $last && $load > [lindex $loads [expr {$i + 1}]]} {incr i} {}
+    lassign [lrange $loads $i [expr {$i + 1}]] low high
+    lassign [lrange $values $i [expr {$i + 1}]] at_low at_high
+    return [expr {$at_low + ($load - $low) * ($at_high - $at_low) / ($high - $low)}]
   }
 
-  set missing {}
-  if {![dict exists $types clk] || "clock" ni [dict get $types clk]} {
-    lappend missing "clock attribute on clk"
+  # REWRITE
+  # VDD and VSS come out as signal inputs and are made supply pins.
+  set kinds {setup_rising setup hold_rising hold rising_edge late min_clock_tree_path {} max_clock_tree_path {}}
+  set lines {}
+  set replaced {}
+  set largest {setup {0 none} late {0 none}}
+  set supplies {}
+  set pin ""
+  set kind ""
+  set rf ""
+  set pin_load ""
+  set skip ""
+  foreach line [split [read [open $model_file]] \n] {
+    if {$skip ne ""} {
+      if {$line eq "$skip\}"} {
+        set skip ""
+      }
+      continue
+    }
+    if {[regexp {^(\s*)pin\("(VDD|VSS)"\) \{$} $line -> indent supply]} {
+      lappend lines "${indent}pg_pin(\"$supply\") \{" \
+        "${indent}  voltage_name : \"$supply\";" \
+        "${indent}  pg_type : [dict get {VDD primary_power VSS primary_ground} $supply];" \
+        "${indent}\}"
+      lappend supplies $supply
+      set skip $indent
+      continue
+    }
+    if {[regexp {^(\s*)nom_voltage\s*:\s*([\d.]+);} $line -> indent volts]} {
+      lappend lines $line "${indent}voltage_map(\"VDD\", $volts);" "${indent}voltage_map(\"VSS\", 0);"
+      continue
+    }
+    if {[regexp {^\s*pin\("([^"]+)"\)} $line -> pin]} {
+      set kind ""
+      set pin_load ""
+    } elseif {[regexp {^\s*capacitance : ([\d.]+);} $line -> pin_load]} {
+    } elseif {[regexp {timing_type : (\w+);} $line -> type]} {
+      if {![dict exists $kinds $type]} {
+        error "$pin has a $type arc in $model_file"
+      }
+      set kind [dict get $kinds $type]
+      set rf ""
+    } elseif {$kind in {setup hold} && [regexp {^\s*(rise|fall)_constraint\((\w+)\)} $line -> rf template]} {
+      if {$template ne "scalar"} {
+        error "$pin has a $template $kind table in $model_file"
+      }
+    } elseif {$kind eq "late" && [regexp {^\s*cell_(rise|fall)\(} $line -> rf]} {
+      set loads {}
+    } elseif {$kind eq "late" && $rf ne "" && [regexp {index_1\("([^"]+)"\)} $line -> index]} {
+      set loads [lmap load [split $index ,] {string trim $load}]
+    } elseif {$kind ne "" && $rf ne "" && [regexp {^(\s*values\(")([^"]+)("\);)$} $line -> head old tail]} {
+      set key "$pin $kind $rf"
+      if {![dict exists $figures $key]} {
+        error "$model_file has $kind $rf on $pin, which the block has no path for"
+      }
+      set group [expr {$kind eq "late" ? "late" : "setup"}]
+      if {$kind eq "late"} {
+        set old [lmap value [split $old ,] {string trim $value}]
+        if {[llength $loads] < 2 || [llength $loads] != [llength $old]} {
+          error "$pin has a $rf clock to output table without its loads in $model_file"
+        }
+        if {$pin_load eq ""} {
+          error "$pin has no capacitance in $model_file"
+        }
+        set at_zero [expr {[dict get $unloaded $key] - [interpolate $loads $old $pin_load]}]
+        set at_probe [expr {[dict get $figures $key] - [interpolate $loads $old [expr {$probe + $pin_load}]]}]
+        set new [lmap load $loads value $old {
+          format %.5f [expr {$value + $at_zero + ($at_probe - $at_zero) * ($load - $pin_load) / $probe}]
+        }]
+        set change [expr {max(abs($at_zero), abs($at_probe))}]
+        set line $head[join $new ,]$tail
+      } else {
+        set change [expr {abs([dict get $figures $key] - $old)}]
+        set line [format "%s%.5f%s" $head [dict get $figures $key] $tail]
+      }
+      if {$change > [lindex [dict get $largest $group] 0]} {
+        dict set largest $group [list $change "$kind $rf on $pin"]
+      }
+      lappend replaced $key
+      set rf ""
+    }
+    lappend lines $line
   }
-  set tiler_inputs {}
-  foreach port [get_ports {tiler_valid tiler_data*}] {
-    if {[get_full_name $port] ni $no_arcs} {
-      lappend tiler_inputs [get_full_name $port]
+  if {[lsort $supplies] ne {VDD VSS}} {
+    error "$model_file has supply pins [lsort $supplies]"
+  }
+  set left {}
+  foreach key [dict keys $figures] {
+    if {$key ni $replaced} {
+      lappend left $key
     }
   }
-  foreach port $tiler_inputs {
-    set found [expr {[dict exists $types $port] ? [dict get $types $port] : {}}]
-    if {"setup_rising" ni $found || "hold_rising" ni $found} {
-      lappend missing "setup or hold on $port"
-    }
+  if {[llength $left]} {
+    error "[llength $left] block figures have no arc in $model_file: [lrange $left 0 4]"
   }
-  set verdict_outputs {}
-  foreach port [get_ports {verdict_valid verdict_data*}] {
-    if {[get_full_name $port] ni $no_arcs} {
-      lappend verdict_outputs [get_full_name $port]
-    }
-  }
-  foreach port $verdict_outputs {
-    if {![dict exists $types $port] || "rising_edge" ni [dict get $types $port]} {
-      lappend missing "clock to output on $port"
-    }
-  }
-  if {[llength $missing]} {
-    error "[llength $missing] arcs missing from $model_file: [lrange $missing 0 9]"
-  }
-  puts [format "Model %s: clock pin clk, setup and hold on %d tiler inputs, clock to output on %d verdict outputs" \
-    $view [llength $tiler_inputs] [llength $verdict_outputs]]
-
-  if {![dict exists $rise verdict_valid delay]} {
-    error "no rising clock to output table on verdict_valid in $model_file"
-  }
-  set load [dict get $rise verdict_valid load]
-  set delay [dict get $rise verdict_valid delay]
-  puts [format "Model %s: verdict_valid clock to output %.1f ps at %s fF" $view $delay $load]
-
-  # The fast model is checked against the slow one at the same load. The
-  # kit's fast cells take about 0.6 of the slow delay, while a fast model
-  # written with both corners read comes within a few ps of the slow one,
-  # so anything above 0.8 stops the run.
-  if {$view eq "fast"} {
-    set slow_rise [lindex [read_model $handoff_dir/hayange_dpp_slow.lib] 1]
-    if {![dict exists $slow_rise verdict_valid delay]} {
-      error "no rising clock to output table on verdict_valid in the slow model"
-    }
-    if {[dict get $slow_rise verdict_valid load] != $load} {
-      error "the slow and fast models index verdict_valid at different loads"
-    }
-    set slow_delay [dict get $slow_rise verdict_valid delay]
-    puts [format "Model slow against fast: verdict_valid clock to output %.1f ps against %.1f ps" $slow_delay $delay]
-    if {$delay > 0.8 * $slow_delay} {
-      error "the fast model is above 0.8 of the slow one on verdict_valid"
-    }
-  }
+  set channel [open $model_file w]
+  puts -nonewline $channel [join $lines \n]
+  close $channel
+  puts [format "Model %s: %d arcs from the block, setup and hold changed by up to %.1f ps (%s), clock to output by up to %.1f ps (%s)" \
+    $view [llength $replaced] {*}[dict get $largest setup] {*}[dict get $largest late]]
 }

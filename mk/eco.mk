@@ -38,10 +38,10 @@ eco: $(ECO_FLOW_DIR)/8_eco.gds $(ECO_REPORTS)/8_eco_summary.rpt
 eco-synth: $(ECO_DESIGN_JSON)
 	$(MAKE) synth FLOW_DIR=$(ECO_FLOW_DIR) DESIGN_JSON=$(ECO_DESIGN_JSON)
 
-$(ECO_FLOW_DIR)/1_synth.v: eco-synth ;
-
-$(ECO_STAMPS)/cone: $(ECO_FLOW_DIR)/1_synth.v FORCE
-	$(call stamp,$< $(FLOW_DIR)/1_synth.v flow/eco_cone.tcl)
+# The frozen flow's synthesis rule builds the ECO netlist in a make of its
+# own, so this file names no rule for it.
+$(ECO_STAMPS)/cone: eco-synth FORCE
+	$(call stamp,$(ECO_FLOW_DIR)/1_synth.v $(FLOW_DIR)/1_synth.v flow/eco_cone.tcl)
 
 $(ECO_FLOW_DIR)/eco_patch.tcl: $(ECO_STAMPS)/cone
 	@mkdir -p $(ECO_LOGS)
@@ -49,7 +49,7 @@ $(ECO_FLOW_DIR)/eco_patch.tcl: $(ECO_STAMPS)/cone
 	@grep -E '^(Added registers|Changed endpoints|Cone cells|Patch):' $(ECO_LOGS)/8_eco_cone.log
 
 $(ECO_STAMPS)/eco: $(FROZEN_DB) $(ECO_FLOW_DIR)/eco_patch.tcl FORCE
-	$(call stamp,$^ flow/eco.tcl flow/reroute.tcl flow/route_held.tcl flow/finish.tcl scripts/def_held.py flow/corners.tcl $(FLOW_COMMON) $(SDC))
+	$(call stamp,$(FROZEN_DB) $(ECO_FLOW_DIR)/eco_patch.tcl flow/eco.tcl flow/reroute.tcl flow/route_held.tcl flow/finish.tcl scripts/def_held.py flow/corners.tcl $(FLOW_COMMON) $(SDC))
 
 $(ECO_FLOW_DIR)/8_eco.odb: $(ECO_STAMPS)/eco
 	$(call TIME_ECO,8_eco) $(OPENROAD) flow/eco.tcl > $(ECO_LOGS)/8_eco.log

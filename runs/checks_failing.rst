@@ -97,3 +97,34 @@ fail. The bad inputs were throwaway copies under ``build/`` and are not kept.
        in front of the discarding pair
      - ``BENCH FAIL DISCARD case does not hide the farther pair behind a
        first-ranked discarding pair``
+
+Hand-off views
+--------------
+
+``scripts/check_views.tcl`` was run at SS on three bad copies of the frozen
+set, each against the flat figures of the run 8 database. Each copy held
+links to the good views and one changed file.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 45 30
+
+   * - Check
+     - Bad input
+     - Seen
+   * - ``scripts/check_views.tcl``, pins
+     - the abstract with ``PIN tiler_data[7]`` deleted
+     - ``FAIL abstract pins``, 230 pins for 231 ports,
+       ``tiler_data[7] missing``; ``FAIL arcs in the model``, 4 flat port
+       paths have no arc; exit 1
+   * - ``scripts/check_views.tcl``, arcs
+     - the SS model with the rising setup of ``tiler_valid`` lowered by
+       20 ps
+     - ``FAIL setup tiler_valid``, model 62.1 ps, flat 82.1 ps, -20.0 ps;
+       exit 1
+   * - ``scripts/check_views.tcl``, arcs
+     - an SS model written by ``write_timing_model`` on the run 8
+       database, without the hand-off's corrections
+     - 12 FAIL items: VDD and VSS as signal pins, hold up to 26.5 ps and
+       setup up to 31.8 ps short, ``scan_out[1]`` 6.1 ps early at 4 fF;
+       exit 1

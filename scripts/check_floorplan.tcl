@@ -159,8 +159,13 @@ proc check {} {
   } else {
     set where "[llength $rooms] blockages, one expected"
   }
-  result "ECO room" [expr {[llength $rooms] == 1 && ![llength $occupied]}] \
-    "$where, [llength $occupied] cells inside [lrange $occupied 0 2]"
+  # The ECO takes the blockage away and places its cells there.
+  if {[info exists ::env(ECO_APPLIED)]} {
+    result "ECO room" [expr {[llength $rooms] == 0}] "[llength $rooms] blockages left after the ECO, none expected"
+  } else {
+    result "ECO room" [expr {[llength $rooms] == 1 && ![llength $occupied]}] \
+      "$where, [llength $occupied] cells inside [lrange $occupied 0 2]"
+  }
 
   # ROUTING LAYERS
   set tech [ord::get_db_tech]

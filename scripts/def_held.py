@@ -167,8 +167,13 @@ def hold(def_in, changed_file, tech_lef, def_out, boxes_file):
     held = []
     for name, entry in entries(lines, nets_start, nets_end):
         text = " ".join(line.strip() for line in entry)
-        if name in changed or "+ ROUTED" not in text:
+        if "+ ROUTED" not in text:
             kept.append(entry)
+            continue
+        # A net to route again keeps no wires, since the router breaks
+        # regular nets that come with wires of their own.
+        if name in changed:
+            kept.append([f"    {text[:text.index('+ ROUTED')].rstrip()} ;"])
             continue
         header = text[:text.index("+ ROUTED")].rstrip()
         statements = special_wiring(name, text, widths)

@@ -3,8 +3,8 @@ set -u
 cd "$(dirname "$0")/.."
 
 flow_dir=${FLOW_DIR:-build/flow}
-database=$flow_dir/7_fix.odb
-spef=$flow_dir/7_fix.spef
+database=${DATABASE:-$flow_dir/7_fix.odb}
+spef=${SPEF:-$flow_dir/7_fix.spef}
 out=${OWN_CHECKS_DIR:-build/signoff/own}
 openroad="env QT_QPA_PLATFORM=offscreen openroad -exit -no_init"
 

@@ -98,8 +98,8 @@ reason = "bits 175:173 of the tiler word are reserved"
 [frozen]
 start = "build/flow/7_fix.odb"
 keep = ["ports", "pins", "pin_order", "outline", "clock_tree", "placement"]
-except = []
-reason = "ECO_EXCEPT_REASON"
+except = ["_72699_", "_72586_", "_72585_", "_72584_", "_72583_", "u_control.word[172]$_DFF_P_"]
+reason = "the five cells of the replaced eligibility cone are removed, and the DISCARD input register is a new flop on the input register's clock"
 
 [[goal]]
 figure = "cells_added"

@@ -11,7 +11,7 @@ cells="${FLOW_HOME:-}/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220
 [ -f "$cells" ] || fail "kit cell models not found at $cells"
 command -v iverilog > /dev/null || fail "iverilog not on PATH"
 command -v python3 > /dev/null || fail "python3 not on PATH"
-rtl=$(python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))') || fail "design.json unreadable"
+rtl=$(python3 -c 'import json; import sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' "${DESIGN_JSON:-design.json}") || fail "${DESIGN_JSON:-design.json} unreadable"
 models=$(ls tests/models/*.v 2> /dev/null) || fail "no macro models in tests/models"
 for file in $rtl $models tests/reset_x/reset_x_tb.sv; do
   [ -f "$file" ] || fail "missing $file"
