@@ -68,8 +68,8 @@ $(STAMPS)/cts: $(FLOW_DIR)/4_scan.odb FORCE
 $(STAMPS)/route: $(FLOW_DIR)/5_cts.odb FORCE
 	$(call stamp,$< flow/route.tcl flow/corners.tcl $(FLOW_COMMON) $(SDC))
 
-$(STAMPS)/fix: $(FLOW_DIR)/6_route.odb FORCE
-	$(call stamp,$< flow/fix.tcl flow/reroute.tcl flow/route_held.tcl flow/finish.tcl scripts/def_held.py flow/corners.tcl $(FLOW_COMMON) $(SDC))
+$(STAMPS)/fix: $(FLOW_DIR)/6_route.odb $(REPORTS)/6_route_summary.rpt FORCE
+	$(call stamp,$< $(FLOW_DIR)/6_route.spef flow/fix.tcl flow/reroute.tcl flow/route_held.tcl flow/finish.tcl scripts/def_held.py flow/corners.tcl $(FLOW_COMMON) $(SDC))
 
 $(STAMPS)/gds: $(FLOW_DIR)/7_fix.odb FORCE
 	$(call stamp,$< flow/gds.tcl flow/gds.py)

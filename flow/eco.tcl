@@ -22,12 +22,12 @@ set block [ord::get_db_block]
 source $eco_dir/eco_patch.tcl
 
 # FROZEN STATE
-# Parasitics of the frozen wires, each net's pins for the reroute, and the
-# cells that stay where they are.
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-write_spef $eco_dir/8_eco_before.spef
+# Parasitics of the frozen wires from the frozen database's report, each
+# net's pins for the reroute, and the cells that stay where they are. The
+# database is not extracted here, since extraction reorders the wires that
+# the held-net reroute writes out.
 foreach corner $corners {
-  read_spef -corner $corner $eco_dir/8_eco_before.spef
+  read_spef -corner $corner $frozen_dir/7_fix.spef
 }
 set ::env(FLOW_DIR) $eco_dir
 report_stage 8_eco_before

@@ -18,12 +18,11 @@ set_dont_use [get_lib_cells *_ASAP7_75t_SL]
 set delay_cells [get_lib_cells HB*_ASAP7_75t_L]
 
 # EXTRACTED TIMING
-# The routed database is extracted and the SPEF read for each corner, so
-# that the fast corner's hold is judged on the same parasitics as sign-off's.
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-write_spef $flow_dir/7_fix_before.spef
+# The routing stage's report extracted this database, and its SPEF is read
+# for each corner. Extraction here would reorder the wires, and the DEF of
+# the held nets must keep them as the router wrote them.
 foreach corner $corners {
-  read_spef -corner $corner $flow_dir/7_fix_before.spef
+  read_spef -corner $corner $flow_dir/6_route.spef
 }
 report_stage 7_fix_before
 

@@ -48,18 +48,18 @@ $(ECO_FLOW_DIR)/eco_patch.tcl: $(ECO_STAMPS)/cone
 	env FROZEN_NETLIST=$(FLOW_DIR)/1_synth.v $(OPENROAD) flow/eco_cone.tcl > $(ECO_LOGS)/8_eco_cone.log
 	@grep -E '^(Added registers|Changed endpoints|Cone cells|Patch):' $(ECO_LOGS)/8_eco_cone.log
 
-$(ECO_STAMPS)/eco: $(FROZEN_DB) $(ECO_FLOW_DIR)/eco_patch.tcl FORCE
-	$(call stamp,$(FROZEN_DB) $(ECO_FLOW_DIR)/eco_patch.tcl flow/eco.tcl flow/reroute.tcl flow/route_held.tcl flow/finish.tcl scripts/def_held.py flow/corners.tcl $(FLOW_COMMON) $(SDC))
+$(ECO_STAMPS)/eco: $(FROZEN_DB) $(REPORTS)/7_fix_summary.rpt $(ECO_FLOW_DIR)/eco_patch.tcl FORCE
+	$(call stamp,$(FROZEN_DB) $(FLOW_DIR)/7_fix.spef $(ECO_FLOW_DIR)/eco_patch.tcl flow/eco.tcl flow/reroute.tcl flow/route_held.tcl flow/finish.tcl scripts/def_held.py flow/corners.tcl $(FLOW_COMMON) $(SDC))
 
 $(ECO_FLOW_DIR)/8_eco.odb: $(ECO_STAMPS)/eco
 	$(call TIME_ECO,8_eco) $(OPENROAD) flow/eco.tcl > $(ECO_LOGS)/8_eco.log
 	@grep -E '^(Cells added|Cells removed|Endpoint|Scan|Nets changed|Nets rerouted|Held nets)' $(ECO_LOGS)/8_eco.log
 	@cat $(ECO_LOGS)/8_eco.time
 
-$(ECO_STAMPS)/gds: $(ECO_FLOW_DIR)/8_eco.odb FORCE
+$(ECO_STAMPS)/eco_gds: $(ECO_FLOW_DIR)/8_eco.odb FORCE
 	$(call stamp,$< flow/gds.tcl flow/gds.py)
 
-$(ECO_FLOW_DIR)/8_eco.gds: $(ECO_STAMPS)/gds
+$(ECO_FLOW_DIR)/8_eco.gds: $(ECO_STAMPS)/eco_gds
 	env FLOW_DIR=$(ECO_FLOW_DIR) STAGE=8_eco FINAL=8_eco $(OPENROAD) flow/gds.tcl > $(ECO_LOGS)/8_eco_gds.log
 
 $(ECO_REPORTS)/8_eco_summary.rpt: $(ECO_FLOW_DIR)/8_eco.odb flow/route_report.tcl scripts/scan_chains.tcl flow/corners.tcl

@@ -42,6 +42,12 @@ from = ["rst_n"]
 modes = ["func"]
 reason = "the reset pin is asynchronous and enters through the two-flop synchronizer"
 
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+modes = ["shift"]
+reason = "the scan enable is a tester input in the shift mode, so the synchronizer's first flop also captures rst_n there, through the same two-flop synchronizer"
+
 [[timing.port]]
 name = "clk"
 driver = "BUFx2_ASAP7_75t_R"

@@ -1,0 +1,115 @@
+Post-route reroute of changed nets only
+=======================================
+
+Up to run 8, the hold fix stage (``flow/fix.tcl``) took up every signal
+wire of the routed block and routed it again from the global routes. In
+run 8 that moved one hold endpoint by 5.4 ps, and the late ECO needs a
+stage that keeps every wire it does not have to touch. Three ways were
+tried on run 8's ``6_route.odb``. The third is now the stage used by both
+the hold fix and the ECO.
+
+Attempt 1: incremental round in one session
+-------------------------------------------
+
+The round from the closing notes of the sign-off tool: fillers removed,
+``global_route -start_incremental``, hold repair, detailed placement with
+every other cell locked, ``odb::dbWire_destroy`` on each net whose pins
+changed, ``global_route -end_incremental`` and ``detailed_route``, with
+the routing layers and adjustment of the routing stage set. The repair
+changed 4 nets. The router read a guide for every net and then reported
+violations across the whole block, so the run was stopped:
+
+.. code-block:: text
+
+   Nets changed by the repair: 4
+   [INFO DRT-0157] Number of guides:     366600
+       Completing 20% with 0 violations.
+       Completing 30% with 408096 violations.
+       Completing 40% with 408096 violations.
+
+Attempt 2: guides kept only on changed nets
+-------------------------------------------
+
+As attempt 1, with a hold margin of 20 ps to give the router real work
+(2,749 changed nets), and with ``clearGuides`` on the 40,978 nets that did
+not change, so that the router had guides for the changed nets alone. It
+still took up the other nets' wires, could not route them again without
+guides, and broke their connections:
+
+.. code-block:: text
+
+   Guides cleared on untouched nets: 40978
+   [INFO DRT-0157] Number of guides:     18826
+       Completing 100% with 1006759 violations.
+   Error: checkConnectivity break, net _00000_
+   ...
+   Error: checkConnectivity break, net tiler_data[82]
+
+1,171 nets were broken. We conclude that this OpenROAD's detailed router
+does not keep the wires of regular nets in the database it routes: a
+regular net that comes with wires is taken up whether it has guides or
+not.
+
+Attempt 3: held nets from the DEF
+---------------------------------
+
+The changed nets are routed in a session of their own in which every other
+net is a special net. ``flow/reroute.tcl`` takes up the changed nets'
+wires and writes the DEF; ``scripts/def_held.py hold`` moves every other
+routed net into SPECIALNETS, writing each wire, via and patch as special
+wiring with explicit extensions; ``flow/route_held.tcl`` reads that DEF
+and runs global and detailed routing, which route only the regular nets;
+``def_held.py splice`` puts the new wires of the changed nets back into
+the first DEF, and ``flow/finish.tcl`` reads it into a new database, adds
+fill and connects the supplies.
+
+Two rules came from the first ECO trials on run 8's database:
+
+- A held net whose M1 to M3 wires cross the place of a new or moved cell
+  blocks that cell's pins, and the router then leaves shorts against it
+  (4 shorts on M2 in the ECO room). Such nets are routed again too (57 in
+  the ECO).
+- A net to be routed again must come without wires. A second round that
+  passed the freed nets with their old wires broke them in the scratch
+  session too (``checkConnectivity break``), as in attempt 2.
+
+A round that leaves violations adds the nets that the router's report names
+and routes again, up to three rounds.
+
+Result
+------
+
+Hold fix stage of the first full build with this stage (commit 76c2d6d,
+clean build folder), flow extraction:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Before the fix stage
+     - After
+   * - Setup WNS at SS
+     - +12.5 ps
+     - +14.2 ps
+   * - Hold WNS at SS
+     - +7.2 ps
+     - +16.4 ps
+   * - Hold WNS at FF
+     - +4.7 ps
+     - +9.1 ps
+   * - Nets changed by the repair / rerouted
+     - 
+     - 4 / 9
+   * - Routing violations
+     - 0
+     - 0
+
+Two delay cells went in. Nine nets were routed again (the four changed
+nets and five held nets over the two new cells), and the other 42,165 nets
+kept their wires exactly. The stage took 156 s, against 28 minutes for the
+whole reroute of run 6.
+
+The ECO's figures are in ``eco_discard.rst``.
+
+Not measured: the slack change endpoint by endpoint. The worst slacks
+above change only where the repair acted, since no other wire moved.
