@@ -2,8 +2,9 @@ Hayange-DPP plan
 ================
 
 Hayange-DPP is the occluder depth pre-pass of one binning pipeline. It is one
-flat ASAP7 block clocked at 850 MHz (1176 ps) at the slow corner, with about
-50,000 cells and twenty SRAM macros. This note is the specification of its
+flat ASAP7 block clocked at 850 MHz (1176 ps) at the slow corner, with
+41,945 cells after synthesis (the requirements estimated about 50,000) and
+twenty SRAM macros. This note is the specification of its
 structure: units, pipeline, memories, clocking, reset, scan, timing budget and
 floorplan. ``interface.rst`` specifies what is seen at the ports.
 
@@ -245,9 +246,11 @@ RASTER_WIDTH   Logic cells Buffers Ties  All cells  Area (µm²)
 8              29,674      2,338   4,040 36,052     22,043
 ============== =========== ======= ===== ========== ================
 
-The areas include the 17,977 µm² of macros. Width 16 comes nearer the planned
-50,000 cells and keeps the raster at 4 cycles per bin, so ``RASTER_WIDTH`` is
-16. The ties hold the scan inputs low until the chains are stitched, and about
+The areas include the 17,977 µm² of macros. Width 16 comes nearer the
+requirements' estimate of about 50,000 cells and keeps the raster at 4 cycles
+per bin, so ``RASTER_WIDTH`` is 16. At the end of the accepted range the block
+is 41,945 cells, and that is its planned size. Nothing is added to reach the
+estimate, and nothing is cut to stay under it. The ties hold the scan inputs low until the chains are stitched, and about
 10,800 tap cells are added at the floorplan.
 
 Timing budget
@@ -320,11 +323,12 @@ stripes spread across the block (33.8% of the width). M8 and M9 carry only
 power.
 
 The grid has M1 and M2 rails on the rows, M5 straps (0.12 µm, 5.4 µm pitch)
-and M6 straps (0.288 µm, 5.4 µm pitch), M5 straps over the macros at 2.16 µm
-pitch that cross the macros' M4 supply pins, one VDD and VSS pair of M7
-straps (0.544 µm) every 18.432 µm, and M8 and M9 straps (1.92 µm, 6 µm
-pitch for each net, VDD and VSS alternating every 3 µm). The M7 pairs sit in the middle of the free M7 stripes, so the bus
-stripes stay whole, and they take 7% of the M7 tracks. Every layer joins the
+and M6 straps (0.288 µm, 5.4 µm pitch), M5 straps over the macros at 1.08 µm
+pitch that cross the macros' M4 supply pins, a VDD and VSS pair of M7
+straps (0.544 µm) in the middle of every free 6.144 µm M7 stripe (two pairs
+every 18.432 µm), and M8 and M9 straps (1.92 µm, 6 µm pitch for each net,
+VDD and VSS alternating every 3 µm). The bus stripes stay whole, and the M7
+pairs take 15% of the M7 tracks. Every layer joins the
 next by vias at the crossings, with cut pitches that meet the V6 and V8
 spacing rules.
 
@@ -350,5 +354,10 @@ full rate are given by the requirements (2.5 mW per ``fakeram_256x128``,
 all). The limit is 3% of the supply on each rail, for this level alone.
 
 Note that sign-off adds these figures to the macros' Liberty power, so it
-charges each score bank with 4.7 mW and each depth macro with 2.4 mW, and
-its drop is pessimistic near the score banks.
+charges each score bank with 5.7 mW and each depth macro with 2.4 mW, and
+its drop is pessimistic near the score banks. With one M7 pair in every
+third stripe, the west score banks were fed through M6 straps up to 15 µm
+long and VSS dropped 2.96% at bank 0. The pairs in every free stripe and
+the 1.08 µm macro straps brought it to 2.48% on the same cells
+(``runs/ir_grid.rst``). Most of what is left is the spreading in M8 and M9
+from the westmost VSS bumps, 31 µm east of the bank.

@@ -24,11 +24,11 @@ proc snapshot_nets {block} {
 }
 
 # HELD-NET REROUTE
-# The detailed router in this OpenROAD does not keep the wires of nets it
-# was not asked to route (see runs/reroute.rst), so the changed nets are
-# routed in a session of their own from the DEF, where every other net is
-# a special net whose wires are fixed shapes. Their new wires are then put
-# back among the others, and the database is read again from that DEF.
+# The detailed router in this OpenROAD takes up the wires of every routed net
+# in the database, asked or not (see runs/reroute.rst). So the changed nets
+# are routed in a session of their own from the DEF, where every other net's
+# wires are FIXED. Their new wires are then put back among the others, and
+# the database is read again from that DEF.
 proc reroute_changed {block snapshot prefix final_db} {
   set changed {}
   foreach net [$block getNets] {

@@ -11,8 +11,9 @@ foreach macro {fakeram_256x128 fakeram_256x64 fakeregfile_128x64} {
 read_def $::env(DEF)
 
 # ROUTE
-# Only the changed nets are regular nets here. The same layers and
-# adjustment as the routing stage.
+# Every other net's wires are FIXED here, so only the changed nets are
+# routed, and the new wires are checked against the fixed ones. The same
+# layers and adjustment as the routing stage.
 set_routing_layers -signal M2-M7 -clock M4-M7
 set_global_routing_layer_adjustment M2-M7 0.25
 global_route -congestion_iterations 50 -verbose

@@ -79,7 +79,7 @@ and routes again, up to three rounds.
 Result
 ------
 
-Hold fix stage of the first full build with this stage (commit 76c2d6d,
+Hold fix stage of the first full build with this stage (commit b4bca44,
 clean build folder), flow extraction:
 
 .. list-table::
@@ -90,13 +90,13 @@ clean build folder), flow extraction:
      - After
    * - Setup WNS at SS
      - +12.5 ps
-     - +14.2 ps
+     - +12.9 ps
    * - Hold WNS at SS
      - +7.2 ps
-     - +16.4 ps
+     - +15.1 ps
    * - Hold WNS at FF
      - +4.7 ps
-     - +9.1 ps
+     - +8.4 ps
    * - Nets changed by the repair / rerouted
      - 
      - 4 / 9
@@ -106,8 +106,16 @@ clean build folder), flow extraction:
 
 Two delay cells went in. Nine nets were routed again (the four changed
 nets and five held nets over the two new cells), and the other 42,165 nets
-kept their wires exactly. The stage took 156 s, against 28 minutes for the
-whole reroute of run 6.
+kept their wires exactly. The stage took about 3 minutes, against 28 minutes
+for the whole reroute of run 6.
+
+A first build of this stage (commit 76c2d6d) extracted the database inside
+the fix session. Extraction reorders the routed wires, and the DEF written
+after it had lost the routers' min-area patches: 251 RECT patches were left
+of about 68,000, and the ECO trial on that form failed sign-off's routing
+rules (16,938 Min_Area markers on M2) and lost seven M2 shapes in the GDS.
+The fix stage and the ECO now read the SPEF of the stage report instead, and
+the DEF keeps every patch (68,176 in the fix stage's final DEF).
 
 The ECO's figures are in ``eco_discard.rst``.
 

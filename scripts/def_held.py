@@ -1,7 +1,7 @@
 #!/usr/bin/env python3
-# Held-net reroute on DEF files. hold moves every routed net that did not
-# change into SPECIALNETS, so that the router keeps its wires as fixed shapes;
-# splice puts the changed nets' new wires back among the others.
+# Held-net reroute on DEF files. hold marks the wires of every net that did
+# not change as FIXED, so that the router keeps them and checks the new wires
+# against them; splice puts the changed nets' new wires back among the others.
 
 import re
 import sys
@@ -162,7 +162,6 @@ def hold(def_in, changed_file, tech_lef, def_out, boxes_file):
     widths = layer_widths(tech_lef, units)
     found = sections(lines)
     nets_start, nets_end = found["NETS"]
-    special_start, special_end = found["SPECIALNETS"]
     kept = []
     held = []
     for name, entry in entries(lines, nets_start, nets_end):
@@ -171,29 +170,22 @@ def hold(def_in, changed_file, tech_lef, def_out, boxes_file):
             kept.append(entry)
             continue
         # A net to route again keeps no wires, since the router breaks
-        # regular nets that come with wires of their own.
+        # nets that come with routed wires of their own.
         if name in changed:
             kept.append([f"    {text[:text.index('+ ROUTED')].rstrip()} ;"])
             continue
-        header = text[:text.index("+ ROUTED")].rstrip()
         statements = special_wiring(name, text, widths)
         # A net whose low-metal wires cross a new cell's place would block its
         # pins, so it is routed again too.
         if crosses(statements, boxes, ("M1", "M2", "M3")):
             freed.append(name)
-            kept.append([f"    {header} ;"])
+            kept.append([f"    {text[:text.index('+ ROUTED')].rstrip()} ;"])
             continue
-        block = [f"    {header}", f"      + ROUTED {statements[0]}"]
-        block += [f"      NEW {statement}" for statement in statements[1:]]
-        block[-1] += " ;"
-        held.append(block)
-    special_count = int(re.match(r"^SPECIALNETS\s+(\d+)", lines[special_start]).group(1))
-    output = lines[:special_start]
-    output.append(f"SPECIALNETS {special_count + len(held)} ;")
-    output += lines[special_start + 1:special_end]
-    for block in held:
-        output += block
-    output += lines[special_end:nets_start]
+        # Special nets would keep their wires too, but the router then skips
+        # the corner spacing rules against them (M2.S.6 and M3.S.6 at sign-off).
+        kept.append([line.replace("+ ROUTED", "+ FIXED") for line in entry])
+        held.append(name)
+    output = lines[:nets_start]
     output.append(f"NETS {len(kept)} ;")
     for entry in kept:
         output += entry
@@ -202,7 +194,7 @@ def hold(def_in, changed_file, tech_lef, def_out, boxes_file):
     with open(changed_file, "a") as handle:
         for name in freed:
             handle.write(name + "\n")
-    print(f"Held nets: {len(held)}, nets left to route: {len(kept)}, nets freed over new cells: {len(freed)}")
+    print(f"Held nets: {len(held)}, nets left to route: {len(kept) - len(held)}, nets freed over new cells: {len(freed)}")
 
 
 def splice(def_unrouted, def_routed, changed_file, def_out):

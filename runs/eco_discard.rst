@@ -1,0 +1,97 @@
+Discard ECO on the frozen database (run 9)
+==========================================
+
+A primitive whose shader can discard fragments (DISCARD, bit 172 of the
+tiler word) must not become an occluder. The scorer's eligibility gains
+``!word[DISCARD_BIT]``; the test pass is unchanged. The change is
+``eco/rtl.patch``, and the bench and model change is ``eco/bench.patch``;
+``make eco-source`` applies both to a copy under ``build/eco/src``. The frozen
+RTL, bench and scripts are untouched, so ``make`` still rebuilds the frozen
+database.
+
+The case
+--------
+
+``tests/cases/discard_occluder.sv`` is a four-bin frame. In bin 3 a
+discarding pair that writes depth covers the bin at depth 0x3000 and would
+rank first (score 53,247); a plain pair covers block 0 at 0x5000. In the
+test pass the farther pair 0x0F01 sits in block 5 at 0x4000, which the
+discarding primitive does not really cover, and a discarding pair 0x0F02
+behind the block-0 occluder must still be culled. The case runs at the
+start of the ``forward`` run of the ECO bench.
+
+- ``make eco-case-frozen`` runs the ECO bench and model on the frozen RTL and
+  passes only on the wrong cull:
+  ``BENCH FAIL verdict 0f0101c0 (primitive 0f01 bin 3 cull 1), expected 0f010180 (primitive 0f01 bin 3 cull 0)``.
+- ``make eco-bench`` runs the ECO level's bench, coverage and design checks
+  through sign-off, where every run passes.
+
+Both run in CI.
+
+The ECO script
+--------------
+
+``make eco`` does the following on ``build/flow/7_fix.odb``:
+
+1. Synthesizes the patched RTL with the frozen flow's ``flow/synth.tcl``
+   (``build/eco/flow/1_synth.v``: 42,599 cells).
+2. ``flow/eco_cone.tcl`` reads that netlist and the frozen synthesis
+   netlist's instance names. A register of the new netlist that the frozen
+   one lacks is added: ``u_control.word[172]``. The register inputs that it
+   reaches through logic are the changed endpoints: the enable of
+   ``u_scorer.u_stage1_gate`` and the D input of ``u_scorer.stage1_valid``.
+   Their fan-in cones down to registers and ports are 44 cells with 26
+   sources.
+3. ``flow/eco.tcl`` reads the frozen database and the SPEF of its report,
+   takes away the ECO room's blockage, and builds the cones there. Each
+   source is joined at its load nearest the room, through buffers only, so
+   that the new cells use the frozen buffer trees of ``scan_en`` and of the
+   input register's gated clock. ``tiler_data[172]`` gets its own port
+   buffer. The five cells of the old eligibility cone, which then drive
+   nothing, are removed. The new flop joins its scan chain ahead of
+   ``u_scorer.stage2_vertices[87]``, the chain flop nearest the room.
+4. Only the new cells move in legalisation; hold repair adds four delay
+   cells on the new paths, and setup repair finds nothing.
+5. The changed nets are rerouted with the held-net stage of
+   ``runs/reroute.rst``; fill goes back in, and the GDS is streamed.
+
+Results
+-------
+
+Run 9 is the ``make signoff SIGNOFF_FLAGS=--record`` run on a clean clone at
+commit b4bca44 (frozen database and ECO both built from an empty build
+folder). Flow extraction:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Frozen (7_fix)
+     - ECO (8_eco)
+   * - Setup WNS at SS
+     - +12.9 ps
+     - +12.9 ps
+   * - Hold WNS at SS
+     - +15.1 ps
+     - +15.1 ps
+   * - Hold WNS at FF
+     - +8.4 ps
+     - +8.4 ps
+   * - Cells (no taps, fill or macros)
+     - 40,215
+     - 40,260
+   * - Cells added / removed
+     -
+     - 50 / 5
+   * - Nets rerouted
+     -
+     - 120
+   * - Routing violations
+     - 0
+     - 0
+
+The first round of the held-net route left one short, and the second round,
+with the nets of that short taken up too, left none. 39 held nets whose M1
+to M3 wires crossed a new cell were routed again.
+
+Sign-off figures of both levels are in ``signoff_run9.rst``.
