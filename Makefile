@@ -171,6 +171,12 @@ reset-x:
 early: $(FLOW_DIR)/4_place.odb
 	signoff run $(SIGNOFF_CONFIG) --early $< --out $(CI_DIR)/early
 
+# The ECO level is never placed by CI, so its early run reads the netlist
+# synthesized from the patched RTL.
+.PHONY: early-eco
+early-eco: eco-synth
+	signoff run signoff/hayange_dpp_eco.toml --early $(ECO_FLOW_DIR)/1_synth.v --out $(CI_DIR)/early_eco
+
 # SIGN-OFF
 # The whole sign-off run on the final database and GDS, and the project's
 # own checks beside it. Both run whatever the other gives.
@@ -214,6 +220,7 @@ ci:
 	$(MAKE) place
 	$(MAKE) check-floorplan
 	$(MAKE) early
+	$(MAKE) early-eco
 
 # ECO, BENCH AND HAND-OFF RULES
 include $(sort $(wildcard mk/*.mk))

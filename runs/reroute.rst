@@ -53,25 +53,47 @@ not.
 Attempt 3: held nets from the DEF
 ---------------------------------
 
-The changed nets are routed in a session of their own in which every other
-net is a special net. ``flow/reroute.tcl`` takes up the changed nets'
-wires and writes the DEF; ``scripts/def_held.py hold`` moves every other
-routed net into SPECIALNETS, writing each wire, via and patch as special
-wiring with explicit extensions; ``flow/route_held.tcl`` reads that DEF
-and runs global and detailed routing, which route only the regular nets;
-``def_held.py splice`` puts the new wires of the changed nets back into
-the first DEF, and ``flow/finish.tcl`` reads it into a new database, adds
-fill and connects the supplies.
+The changed nets are routed in a session of their own, in which every
+other net's wires cannot be taken up. ``flow/reroute.tcl`` takes up the
+changed nets' wires and writes the DEF; ``scripts/def_held.py hold`` marks
+every other net's wiring as FIXED; ``flow/route_held.tcl`` reads that DEF
+and runs global and detailed routing, which route only the nets without
+wires; ``def_held.py splice`` puts the new wires of the changed nets back
+into the first DEF, and ``flow/finish.tcl`` reads it into a new database,
+adds fill and connects the supplies.
 
-Two rules came from the first ECO trials on run 8's database:
+The first form of this stage made the held nets special nets, as the
+closing notes of the sign-off tool describe. The router kept their wires
+but did not check the corner spacing rule against them: the ECO of run 9
+left 23 markers between new and held wires in sign-off's routing check and
+18 in its DRC (M2.S.6 and M3.S.6, "Min. corner-to-corner spacing between two
+M3 : 20nm"), every one between a rerouted and a held net. With FIXED regular
+wiring the router checked them and converged in three iterations on the
+same ECO:
+
+.. code-block:: text
+
+   [INFO DRT-0199]   Number of violations = 339.
+   [INFO DRT-0199]   Number of violations = 1.
+   [INFO DRT-0199]   Number of violations = 0.
+
+and the wiring text of all 42,100 held nets came out of the session
+unchanged.
+
+Three rules came from the ECO trials on run 8's database:
 
 - A held net whose M1 to M3 wires cross the place of a new or moved cell
-  blocks that cell's pins, and the router then leaves shorts against it
-  (4 shorts on M2 in the ECO room). Such nets are routed again too (57 in
-  the ECO).
-- A net to be routed again must come without wires. A second round that
-  passed the freed nets with their old wires broke them in the scratch
-  session too (``checkConnectivity break``), as in attempt 2.
+  blocks that cell's pins (4 shorts on M2 in the ECO room). Such nets are
+  routed again too.
+- A net to be routed again must come without wires. A round that passed
+  nets with their old wires broke them in the scratch session too
+  (``checkConnectivity break``), as in attempt 2.
+- Extraction reorders the routed wires, and the DEF written after it had
+  lost the router's min-area patches: 251 RECT patches were left of about
+  68,000, and that ECO trial failed sign-off's routing rules (16,938
+  Min_Area markers on M2) and lost seven M2 shapes in the GDS. The fix stage
+  and the ECO read the SPEF of the stage report instead and never extract
+  in the session that writes the DEF.
 
 A round that leaves violations adds the nets that the router's report names
 and routes again, up to three rounds.
@@ -79,8 +101,8 @@ and routes again, up to three rounds.
 Result
 ------
 
-Hold fix stage of the first full build with this stage (commit b4bca44,
-clean build folder), flow extraction:
+Hold fix stage of run 10 (commit 66734a1, built from an empty build
+folder), flow extraction:
 
 .. list-table::
    :header-rows: 1
@@ -96,7 +118,7 @@ clean build folder), flow extraction:
      - +15.1 ps
    * - Hold WNS at FF
      - +4.7 ps
-     - +8.4 ps
+     - +8.3 ps
    * - Nets changed by the repair / rerouted
      - 
      - 4 / 9
@@ -106,18 +128,25 @@ clean build folder), flow extraction:
 
 Two delay cells went in. Nine nets were routed again (the four changed
 nets and five held nets over the two new cells), and the other 42,165 nets
-kept their wires exactly. The stage took about 3 minutes, against 28 minutes
+kept their wires exactly. The stage took 11 minutes, most of it in the router's first pass over the whole block, against 28 minutes
 for the whole reroute of run 6.
-
-A first build of this stage (commit 76c2d6d) extracted the database inside
-the fix session. Extraction reorders the routed wires, and the DEF written
-after it had lost the routers' min-area patches: 251 RECT patches were left
-of about 68,000, and the ECO trial on that form failed sign-off's routing
-rules (16,938 Min_Area markers on M2) and lost seven M2 shapes in the GDS.
-The fix stage and the ECO now read the SPEF of the stage report instead, and
-the DEF keeps every patch (68,176 in the fix stage's final DEF).
 
 The ECO's figures are in ``eco_discard.rst``.
 
-Not measured: the slack change endpoint by endpoint. The worst slacks
-above change only where the repair acted, since no other wire moved.
+Slack at unchanged endpoints (``scripts/endpoint_slack.tcl`` on
+``6_route.odb`` and ``7_fix.odb`` with the SPEF of each stage's report, the
+300 worst endpoints of each kind, compared where an endpoint is in both
+lists):
+
+============================== ========= ================ ===============
+Check                          Endpoints Largest drop     Largest rise
+============================== ========= ================ ===============
+Setup at SS                    301       -1.46 ps         +0.38 ps
+Hold at FF                     298       -0.17 ps         +0.16 ps
+============================== ========= ================ ===============
+
+The only setup endpoint that moved by more than 0.5 ps is the reset
+synchronizer's first flop (``u_reset_sync.meta_n``), whose path from
+``rst_n`` is bounded by its 500 ps maximum delay and keeps 57.7 ps. The
+other changes are within the extraction's noise, against 5.4 ps at one
+endpoint with the whole reroute of run 8.

@@ -2,11 +2,12 @@ Runs
 ====
 
 Runs 1 to 3 were made with ``make place``, runs 4 and 5 with
-``make gds`` and runs 7 on with ``make signoff``, on this machine at 8 threads,
+``make gds`` and runs 7 on with ``make signoff`` (runs 9 and 10 on a clean
+clone with an empty build folder, at commits b4bca44 and 66734a1), on this machine at 8 threads,
 slow corner (SS, 0.63 V, 100 C), func mode, with scan flops, clock gates,
 5% derates (10% on the macros) and 35 ps setup uncertainty. Before the clock
 tree the clocks are ideal, so the hold column of run 3 only shows that hold is
-not yet judged. The figures of runs 4, 7 and 8 are sign-off's own (extracted
+not yet judged. The figures of runs 4 and 7 to 10 are sign-off's own (extracted
 parasitics, every corner), with the DRC count of rules beyond the stock
 blocks' from its deck. Those of runs 5 and 6 are the flow's extracted
 report, and sign-off was not run on them. Run 6 is the flow of run 5
@@ -26,6 +27,10 @@ Run RTL          Stage      WNS (ps)   TNS (ps)   Hold (ps)  Overflow DRC   Area
 6   44bca3e      hold fix   +9.8       0          +6.2 FF    0        n/a   23,278     ``hold_fix``
 7   44bca3e      hold fix   +24.8      0          +6.1 FF    0        0     23,308     ``signoff_second``
 8   44bca3e      hold fix   +19.6      0          +4.4 FF    0        0     23,307     ``signoff_final``
+9   44bca3e      hold fix   +12.9      0          +8.4 FF    0        0     23,305     ``signoff_run10``
+    ECO          ECO        +12.9      0          +8.4 FF    0        18    23,309     ``signoff_run10``
+10  44bca3e      hold fix   +12.9      0          +8.3 FF    0        0     23,305     ``signoff_run10``
+    ECO          ECO        +11.0      0          +8.3 FF    0        0     23,309     ``signoff_run10``
 === ============ ========== ========== ========== ========== ======== ===== ========== ========================
 
 Runs 1 and 2 were made on working copies of the raster between the first
@@ -34,3 +39,9 @@ area is the standard-cell and macro area that ``report_design_area`` gives,
 over a core of 44,546 µm².
 
 The sizing runs for ``RASTER_WIDTH`` are in ``raster_width.rst``.
+
+From run 9 on, each run has two rows: the frozen database and the discard
+ECO built on it (RTL 44bca3e with ``eco/rtl.patch``). Run 9's ECO row failed
+on corner spacing (18 DRC markers, 23 in the routing rules); run 10 passed
+at both levels. The records of the runs' decisions are ``reroute.rst``,
+``ir_grid.rst``, ``clock_skew.rst`` and ``eco_discard.rst``.
