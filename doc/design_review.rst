@@ -149,13 +149,15 @@ R6, R7, P1,  ``bench`` check, and ``tests/reset_x`` passes.
 P2
 R2           Pass. ``tests/reset_x`` and ``reset_min`` pass, and sign-off's
              gate-level runs from random starts and from all ones pass on the
-             synthesized and the final netlist (run 8).
+             synthesized and the final netlist of both databases (run 10).
 R5           Pass. Worst setup slack at SS with extracted parasitics is
-             +19.6 ps in sign-off (run 8).
-R8           Pass. The least SRAM clock lead at FF is 58.3 ps on the
-             final database, from ``scripts/clock_report.tcl`` with the
-             extracted parasitics (run 8), and hold at FF passes on every
-             macro input in sign-off.
+             +12.9 ps on the frozen database and +11.0 ps on the ECO in
+             sign-off (run 10).
+R8           Pass. The least SRAM clock lead at FF is 55.8 ps on the
+             frozen database and 55.9 ps on the ECO, from
+             ``scripts/clock_report.tcl`` with the extracted parasitics
+             (run 10), and hold at FF passes on every macro input in
+             sign-off.
 ============ ================================================================
 
 Every serious row (R1 to R5, P1, P2) has its run passing.

@@ -10,13 +10,14 @@ are specified in Hayange-DPP interface, section Ports.
 Hand-off views
 --------------
 
-We hand off two sets of views, written by the same rules:
+We hand off two sets of views, written by the same rules. The sets quoted
+here were written from the two databases of run 10, which both passed
+sign-off:
 
-* the frozen set, from the signed-off database of run 8
-  (``build/flow/7_fix.odb`` and ``build/flow/7_final.gds``), into
-  ``build/flow/handoff/``;
-* the ECO set, from the ECO database (``build/eco/flow/8_eco.odb`` and
-  ``build/eco/flow/8_eco.gds``), into ``build/eco/flow/handoff/``.
+* the frozen set, from the frozen database (``build/flow/7_fix.odb`` and
+  ``build/flow/7_final.gds``), into ``build/flow/handoff/``;
+* the ECO set, from the discard ECO database (``build/eco/flow/8_eco.odb``
+  and ``build/eco/flow/8_eco.gds``), into ``build/eco/flow/handoff/``.
 
 ``make handoff-frozen`` and ``make handoff-eco`` write one set each, and
 ``make handoff`` both. A set is written again when the content of its
@@ -41,7 +42,8 @@ File                      Contents
 
 The view check of each set writes ``handoff_check_slow.rpt`` and
 ``handoff_check_fast.rpt`` into the reports folder of the set's flow folder
-(``build/flow/reports/`` for the frozen set).
+(``build/flow/reports/`` for the frozen set and ``build/eco/flow/reports/``
+for the ECO set).
 
 Using the views
 ---------------
@@ -77,20 +79,25 @@ driving cell and no port loads:
   (``verdict_data[13]``, 10 fF), since the load is then in every table point
   and the top adds its own as well.
 
-Both figures come from trials on the run 8 database.
+Both figures come from trials on the run 8 database and were not measured
+again in run 10.
 
 We then change three things in what ``write_timing_model`` writes, because
 the view check found them wrong:
 
 * Its setup and hold values leave out every derate. They are replaced by
   the block's own figures with the SDC's derates (5% on cells and nets, 10%
-  on the macros). The largest change was 31.8 ps at SS (setup of
-  ``tiler_data[169]``) and 18.8 ps at FF.
+  on the macros). In run 10 the largest change was 33.5 ps at SS and
+  20.6 ps at FF, both on the rising setup value of ``verdict_ready``, in
+  both sets.
 * Its clock to output tables take the block's own wire to the pin as the
   pin's capacitance and add the outside load at the driver, which misses
-  that load's delay through the wire (6.1 ps on ``scan_out[1]`` at 4 fF, which
-  sits behind 18 fF of wire). Each table is fitted to the block's arrivals at
-  no outside load and at 11.52 fF.
+  that load's delay through the wire. A trial on the run 8 database found
+  6.1 ps on ``scan_out[1]`` at 4 fF, and this pin sits behind 18.4 fF of
+  wire in the models of run 10. Each table is fitted to the block's arrivals
+  at no outside load and at 11.52 fF. In run 10 the fit moved a table by up
+  to 16.8 ps at SS and 22.0 ps at FF, both on the falling edge of
+  ``scan_out[1]``, in both sets.
 * VDD and VSS come out as signal inputs and are written as supply pins.
 
 The clock to output tables stay underated. The top's own cell derates apply
@@ -109,11 +116,12 @@ maximum clock tree path:
 ====== ============= =============
 Corner Minimum       Maximum
 ====== ============= =============
-SS     169.9 ps      360.0 ps
-FF     100.4 ps      222.1 ps
+SS     154.5 ps      349.0 ps
+FF     97.0 ps       212.5 ps
 ====== ============= =============
 
-These are underated rising figures from the run 8 database. With ideal
+These are underated rising figures of the frozen set of run 10, and those
+of the ECO set differ from them by less than 0.1 ps. With ideal
 clocks, OpenSTA takes the model's clock tree delay out of its arcs, so the
 block's registers are timed as if the ideal edge reached them. Once the top's
 tree is built and clocks are propagated, every arc counts from the block's
@@ -137,11 +145,12 @@ the func SDC's cell derates, and compares. It fails on:
 * a setup, hold or clock to output figure that differs from the flat one by
   more than 1 ps, bit by bit, reported by each bus's worst bit.
 
-The 1 ps tolerance is under a quarter of the block's least hold slack
-(4.4 ps at FF in run 8). The setup and hold values are the block's own, and
-the clock to output tables are fitted at two loads, so what is left is
-their curvature between them. The check on the run 8 database passed at
-both corners, with differences of 0.6 ps at most (``scan_out[3]`` at SS).
+The 1 ps tolerance is under an eighth of the block's least hold slack
+(8.3 ps at FF in run 10, in both sets). The setup and hold values are the
+block's own, and the clock to output tables are fitted at two loads, so what
+is left is their curvature between them. In run 10 the check passed at both
+corners for both sets, with differences of 0.7 ps at most (``scan_out[5]``
+at SS).
 
 Hold at the top
 ~~~~~~~~~~~~~~~
@@ -150,20 +159,21 @@ A model has one clock to output table for each edge, written from the
 latest path, and the top reads its earliest arrival from the same table.
 Where the block's earliest path to an output is shorter, hold at the top is
 met by less than it shows. The view check reports the shortfall of each
-output group. On the run 8 database:
+output group. In run 10:
 
-==================== ========= =========
-Outputs              SS        FF
-==================== ========= =========
-``verdict_valid``    114.8 ps  62.4 ps
-``tiler_ready``      85.9 ps   53.2 ps
-``verdict_data``     21.6 ps   10.3 ps
-``scan_out``         19.1 ps   10.5 ps
-==================== ========= =========
+==================== ========= ========= ========= =========
+Outputs              Frozen SS Frozen FF ECO SS    ECO FF
+==================== ========= ========= ========= =========
+``verdict_valid``    162.6 ps  90.9 ps   241.6 ps  124.0 ps
+``tiler_ready``      88.7 ps   52.3 ps   167.5 ps  84.9 ps
+``verdict_data``     23.3 ps   11.1 ps   23.3 ps   11.1 ps
+``scan_out``         19.3 ps   10.2 ps   19.3 ps   10.2 ps
+==================== ========= ========= ========= =========
 
 The top must keep this much more hold slack at the registers that these
-outputs reach, or time them flat. For the ECO set the figures come from its
-view check's report.
+outputs reach, or time them flat. The ECO lengthens the latest paths to
+``verdict_valid`` and ``tiler_ready`` while their earliest paths stay the
+same, which raises their shortfall by about 79 ps at SS and 33 ps at FF.
 
 Outline and pins
 ----------------
@@ -186,12 +196,16 @@ Port budgets
 ------------
 
 Port delays count from the register nearest the block's mean clock
-arrival. The hand-off SDCs name that register's clock pin
-(``score_record[39]$_DFF_P_/CLK`` on the run 8 database), whose clock
-arrives at 371.8 ps at SS and 209.2 ps at FF, against register means of
-371.4 and 209.6 ps. The source SDCs find it with ``at_mean_arrival``
-from the sign-off installation, and the hand-off copies write it in, so a
-tool that reads them needs nothing else.
+arrival. The source SDCs find it with ``at_mean_arrival`` from the sign-off
+installation, and the hand-off copies write its clock pin in, so a tool that
+reads them needs nothing else. In run 10 the copies named these pins:
+
+====== ==================================== ======== ======== ========== ==========
+Set    Reference clock pin                  At SS    At FF    Mean at SS Mean at FF
+====== ==================================== ======== ======== ========== ==========
+Frozen ``verdict_data[22]$_DFFE_PP_/CLK``   364.6 ps 208.1 ps 364.4 ps   208.2 ps
+ECO    ``verdict_data[16]$_DFFE_PP_/CLK``   364.6 ps 208.1 ps 364.5 ps   208.3 ps
+====== ==================================== ======== ======== ========== ==========
 
 In func mode the budgets split the 1176 ps period as below. Outside is the
 input or output delay of the SDC, and inside is the rest of the period.
@@ -209,12 +223,13 @@ The SDCs drive every input from a ``BUFx2_ASAP7_75t_R`` and load
 In shift mode the clock is 10 ns (100 MHz), and every tiler, verdict and scan
 port, ``scan_en`` among them, has 3 ns outside the block.
 
-Read alone, the func copy gives the figures of sign-off in run 8 (setup
-+19.6 ps at SS, hold +4.4 ps at FF). The shift copy gives +51.7 ps of setup
-at SS. A session at SS alone picks another register for the shift source
-and gives +50.5 ps, as sign-off did in run 8, since sign-off times each
-corner alone and the copy keeps the one register that is nearest the mean
-at both corners.
+Read alone, the func copy gives the figures of sign-off in run 10 (setup
++12.9 ps at SS and hold +8.3 ps at FF for the frozen set, +11.0 ps and
++8.3 ps for the ECO set). The shift copy gives +57.5 ps of setup at SS in
+both sets. Sign-off gave +58.7 ps (+58.6 ps for the ECO set), because it
+times each corner alone and took another register as the reference at SS,
+while the copy keeps the one register that is nearest the mean at both
+corners.
 
 Clock and reset
 ---------------
@@ -222,10 +237,10 @@ Clock and reset
 ``clk`` is the only clock. ``rst_n`` is asynchronous and feeds only the
 first flop of a two-flop synchronizer. The block bounds the wire from the pin
 to that flop to 500 ps and gives it no hold check. The model shows this flop
-as a setup arc on ``rst_n`` (-267.0 ps at SS, -164.0 ps at FF on the run 8
-database). The synchronizer resolves any arrival, so the top can time
-``rst_n`` by its own reset scheme. ``scan_en`` is held low in func mode and
-has no arc in the models.
+as a setup arc on ``rst_n`` (-263.7 ps at SS and -163.5 ps at FF for a
+rising ``rst_n`` in run 10, in both sets). The synchronizer resolves any
+arrival, so the top can time ``rst_n`` by its own reset scheme. ``scan_en``
+is held low in func mode and has no arc in the models.
 
 Power
 -----
@@ -244,13 +259,23 @@ across, VDD from x = 19.16 µm and VSS from x = 46.16 µm, at y = 35, 85 and
 135 µm, with the macros at their full power (36 mW in all). Its limit is 3%
 of the supply on each rail for this block alone.
 
-Sign-off in run 8 measured 2.07% on VDD (14.5 mV) and 2.96% on VSS
-(20.7 mV), both worst at score bank 0. In the chip the drops add: whatever
+Sign-off in run 10 measured the drops below. In both databases VDD is
+worst at score bank 2 and VSS at score bank 0.
+
+==== =============== ===============
+Rail Frozen          ECO
+==== =============== ===============
+VDD  1.61% (11.3 mV) 1.60% (11.2 mV)
+VSS  2.48% (17.4 mV) 2.47% (17.3 mV)
+==== =============== ===============
+
+The block's own worst drop is 2.48% (VSS) for the frozen set and 2.47% for
+the ECO set, against its limit of 3%. In the chip the drops add: whatever
 the top's grid loses between its bumps and the block's straps comes on top
 of the block's own drop. The top's budget at the block is therefore the
-chip's limit less 2.07% on VDD and 2.96% on VSS, and these figures hold only
-if the top feeds the straps at least as densely as assumed. For the ECO set
-the block's drop is that of its own sign-off run.
+chip's limit less the block's drop on each rail in the table, and these
+figures hold only if the top feeds the straps at least as densely as
+assumed.
 
 M7 bus stripes
 --------------
@@ -266,8 +291,8 @@ full height of the die. Stripe k (k = 0 to 14) spans
 The 15 stripes take 92.16 µm, or 33.8% of the width. The block routes no wire
 of its own in them, and its M7 supply straps stay in the other two thirds.
 The flow keeps the stripes free with M7 obstructions, which are taken out
-before the abstract is written. The view check on the run 8 database found
-none of the abstract's 60 M7 obstructions inside a stripe.
+before the abstract is written. The view checks of run 10 found none of the
+abstract's 111 M7 obstructions inside a stripe, in either set.
 
 Estimates
 ---------
@@ -283,5 +308,6 @@ The following are therefore estimates:
   requirements (2.5, 1.5 and 1.0 mW a macro) added to the Liberty power;
 * the GDS, in which DRC and LVS see only the macros' LEF pins.
 
-The port arcs of the models do not involve a macro. In a trial on the run 8
-database, none of the 847 port paths at SS started or ended at a macro pin.
+In a trial on the run 8 database, none of the 847 port paths at SS started
+or ended at a macro pin, so the port arcs of the models did not involve a
+macro. This was not measured again on the databases of run 10.

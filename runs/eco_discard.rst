@@ -1,5 +1,5 @@
-Discard ECO on the frozen database (run 9)
-==========================================
+Discard ECO on the frozen database (run 10)
+===========================================
 
 A primitive whose shader can discard fragments (DISCARD, bit 172 of the
 tiler word) must not become an occluder. The scorer's eligibility gains
@@ -58,8 +58,8 @@ The ECO script
 Results
 -------
 
-Run 9 is the ``make signoff SIGNOFF_FLAGS=--record`` run on a clean clone at
-commit b4bca44 (frozen database and ECO both built from an empty build
+Run 10 is the ``make signoff SIGNOFF_FLAGS=--record`` run on a clean clone
+at commit 66734a1 (frozen database and ECO both built from an empty build
 folder). Flow extraction:
 
 .. list-table::
@@ -70,13 +70,13 @@ folder). Flow extraction:
      - ECO (8_eco)
    * - Setup WNS at SS
      - +12.9 ps
-     - +12.9 ps
+     - +11.0 ps
    * - Hold WNS at SS
      - +15.1 ps
      - +15.1 ps
    * - Hold WNS at FF
-     - +8.4 ps
-     - +8.4 ps
+     - +8.3 ps
+     - +8.3 ps
    * - Cells (no taps, fill or macros)
      - 40,215
      - 40,260
@@ -85,13 +85,25 @@ folder). Flow extraction:
      - 50 / 5
    * - Nets rerouted
      -
-     - 120
+     - 119
    * - Routing violations
      - 0
      - 0
 
-The first round of the held-net route left one short, and the second round,
-with the nets of that short taken up too, left none. 39 held nets whose M1
-to M3 wires crossed a new cell were routed again.
+The ECO stage took 11 minutes. 80 nets changed their pins, and 39 held nets
+whose M1 to M3 wires crossed a new cell were routed again with them; the
+first round of the held-net route left no violation. Sign-off counts 123
+rerouted nets (it also counts the four nets whose wires moved only where
+their routes were spliced back) and 50 cells added, 5 removed, none moved or
+resized, against the ECO level's own goals of at most 80 cells added and 300
+nets rerouted in ``signoff/hayange_dpp_eco.toml``.
 
-Sign-off figures of both levels are in ``signoff_run9.rst``.
+The ECO's worst setup path at SS now runs from ``depth_read_bin[3]`` to the
+tester's first stage (``u_tester.stage1_row[8]``): +11.0 ps in sign-off, 1.9
+ps less than the frozen block's worst path. That register is one of the
+cone's sources, and its net now also carries the ECO's cells.
+
+Run 9, the same flow with the held nets as special nets, failed the ECO's
+routing and DRC checks on corner spacing (``signoff_run10.rst``,
+``reroute.rst``). Sign-off figures of both levels are in
+``signoff_run10.rst``.

@@ -66,9 +66,10 @@ Cells added / removed / moved    n/a                50 / 5 / 0
 Nets rerouted                    n/a                123
 ================================ ================== ==================
 
-The ECO's worst setup path at SS now starts at ``depth_read_bin[3]``, the
-bin register that feeds the new eligibility cone, with 11.0 ps left; the
-frozen block's worst path (+12.9 ps in the raster) is unchanged. The worst
+The ECO's worst setup path at SS now runs from ``depth_read_bin[3]``, one of
+the new cone's sources whose net also carries the ECO's cells, to the
+tester's first stage, with 11.0 ps left; the frozen block's worst path
+(+12.9 ps in the raster) is unchanged. The worst
 paths at SS and FF are in ``paths_run10.rst``.
 
 Compared with run 8: setup at SS is 6.7 ps lower (+19.6 ps then), hold at

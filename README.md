@@ -9,47 +9,52 @@ block. In the test pass the tiler replays the stream, and every pair gets a
 32-bit verdict (primitive ID, bin, cull) for the parameter-buffer writer. It
 is one flat ASAP7 block at 850 MHz with twenty SRAM macros.
 
-![Routed layout](runs/hayange_dpp_routed.png)
+![Routed layout of the ECO database](runs/hayange_dpp_eco_routed.png)
 
-The picture is the final routed database of run 8: the score banks and
-occluder macros in the north row, the depth macros in the south row, the
-logic band between them, and the 15 M7 bus stripes kept free.
+The picture is the ECO database of run 10 (the frozen one is
+`runs/hayange_dpp_routed.png`): the score banks and occluder macros in the
+north row, the depth macros in the south row, the logic band between them,
+and the 15 M7 bus stripes kept free.
 
 ## Targets and results
 
-The RTL is that of commit 44bca3e. Bench figures are from `make bench`, and
-the routed figures from the whole sign-off run and the own checks of
-`make signoff` on run 8 (`runs/signoff_final.rst`). Macro
-figures rest on the kit's abstract SRAM views, which have typical timing
-only and no layout, so every slack, power and IR figure that involves a
-macro is an estimate.
+Two databases are signed off at the same locked limits: the frozen one
+(`hayange_dpp`, RTL of commit 44bca3e) and the discard ECO built on it
+(`hayange_dpp_eco`, `eco/` applied). Every figure below is from run 10,
+`make signoff SIGNOFF_FLAGS=--record` on a clean clone of commit 66734a1
+with an empty build folder (`runs/signoff_run10.rst`), unless the source
+column names another. Macro figures rest on the kit's abstract SRAM views,
+which have typical timing only and no layout, so every slack, power and IR
+figure that involves a macro is an estimate.
 
-| Target | Limit | Measured | Source |
-|---|---|---|---|
-| Whole sign-off run | SIGNOFF PASS | SIGNOFF PASS, 29 checks passed, 5 not applicable; own checks pass | run 8, `make signoff` |
-| Clock at SS (0.63 V, 100 C) | 1176 ps, setup WNS at least 0 | +19.6 ps extracted | run 8, sign-off |
-| Hold at SS, TT and FF | at least 0 | +12.1, +9.5, +4.4 ps | run 8, sign-off |
-| Scan shift clock | 10 ns | setup WNS +50.5 ps at SS | run 8, sign-off |
-| Build rate | 100 pairs per 100 cycles | 100 | bench `workload` |
-| Test rate | 100 pairs per 100 cycles | 100 | bench `workload` |
-| Verdict latency | at most 7 cycles | 5 | bench `workload` |
-| Raster cycles per bin | 64 / `RASTER_WIDTH` = 4 | 4 | bench `workload` |
-| Cells | about 50,000 | 41,945 synthesized, 40,647 placed logic cells | run 8 |
-| SLVT share | at most 32% | 0.4% | run 8, own check |
-| Outline | 1.6:1, 52% at first synthesis | 272.592 x 170.370 µm, 0.521 | `flow/outline.tcl` |
-| Utilization, final | | 53.0% | run 8, sign-off |
-| Static IR drop | at most 3% per rail | 2.96% (VSS, 20.7 mV) | run 8, sign-off |
-| Clock slew at registers, TT | at most 60 ps | 49.2 ps | run 8, sign-off |
-| SRAM clock lead at FF (review R8) | at least 50 ps | 58.3 ps | run 8, own check |
-| Register skew at SS and FF | | 93.9 ps, 61.1 ps | run 8, own check |
-| DRC | no rule beyond a stock block's | none | run 8, sign-off |
-| LVS, equivalence, gate-level bench | pass | pass | run 8, sign-off |
-| M7 bus stripes | a third of M7 kept free | 33.8%, no block wire inside | run 8, own check |
-| Scan chains | 8, balanced | 467 to 468 flops, shift test passes | run 8, own check |
-| Line and branch coverage | 90% | 100% and 100% | `make bench` |
-| Mutants | 26 of 30, 14 of 20 | 30 of 30, 19 of 20 | sign-off `mutants` |
-| Reset with four-state values | no unknown control output | pass | `tests/reset_x` |
-| Power at the workload | | 102 mW, 93.5 mW of it in the macros | run 8, sign-off |
+| Target | Limit | Frozen (`hayange_dpp`) | ECO (`hayange_dpp_eco`) | Source |
+|---|---|---|---|---|
+| Whole sign-off run | SIGNOFF PASS | PASS, 28 checks | PASS, 29 checks | run 10 |
+| `signoff run --release` | PASS | PASS, 29 checks | PASS, 30 checks | run 10, `runs/release.rst` |
+| Own checks (scan shift, reset, SLVT, floorplan, M7, clock) | pass | pass | pass | run 10 |
+| Setup at SS (0.63 V, 100 C), func | at least 0 at 1176 ps | +12.9 ps | +11.0 ps | run 10 |
+| Hold at SS, TT, FF | at least 0 | +15.1, +13.3, +8.3 ps | +15.1, +13.3, +8.3 ps | run 10 |
+| Scan shift at 10 ns, setup at SS | at least 0 | +58.7 ps | +58.6 ps | run 10 |
+| Build and test rate | 100 pairs per 100 cycles | 100, 100 | 100, 100 | bench `workload` |
+| Verdict latency | at most 7 cycles | 5 | 5 | bench `workload` |
+| Raster cycles per bin | at most 8 (64 / `RASTER_WIDTH`) | 4 | 4 | bench `workload`; 8 at width 8 (`make bench-raster8`) |
+| Die area (outline at RTL freeze) | 46,441 to 46,442 µm² | 46,441.5 µm² (272.592 x 170.370 µm) | 46,441.5 µm² | run 10 |
+| Cells | about 50,000 estimated | 41,945 synthesized, 40,605 placed | 42,599 synthesized, 40,650 placed | run 10 |
+| SLVT share | at most 32% | 0.1% | 0.1% | run 10, own check |
+| Utilization | | 53.0% | 53.0% | run 10 |
+| Static IR drop, worst rail | at most 3% | 2.48% (VSS, 17.4 mV) | 2.47% (VSS, 17.3 mV) | run 10 |
+| Clock slew at registers | at most 60 ps | 39.4 ps | 39.4 ps | run 10 |
+| Register skew SS / FF | | 73.8 / 45.3 ps | 73.7 / 45.4 ps | run 10, own check |
+| SRAM clock lead at FF (review R8) | at least 50 ps | 55.8 ps | 55.9 ps | run 10, own check |
+| DRC | no rule beyond a stock block's | none | none | run 10 |
+| LVS, equivalence, gate-level bench | pass | pass | pass | run 10 |
+| M7 bus stripes | a third of M7 free | 33.8%, no block wire inside | 33.8%, no block wire inside | run 10, own check |
+| Scan chains | 8, shift test passes | 467 to 468 flops | 467 to 469 flops | run 10, own check |
+| ECO cells added / removed / moved | goal at most 80 added | | 50 / 5 / 0 | run 10 |
+| ECO nets rerouted | goal at most 300 | | 123 | run 10 |
+| Line and branch coverage | 90% | 100%, 100% | 100%, 100% | run 10 |
+| Mutants | 26 of 30, 14 of 20 | 30 of 30, 19 of 20 | 30 of 30, 19 of 20 | run 10 |
+| Power at the workload | | 102.0 mW (93.5 in macros) | 101.5 mW | run 10 |
 
 ## What is closed and what is open
 
@@ -57,37 +62,66 @@ Closed:
 - The specification (`doc/interface.rst`, `doc/plan.rst`), the review table
   (`doc/design_review.rst`) and the integration notes (`doc/integration.rst`).
 - The RTL of every unit and all twenty macros at full size, the reference
-  model and the self-checking bench with twelve runs, all passing, with 100%
-  of lines and branches covered. CI runs the coverage check.
-- Constraints for `func` and `shift`, and the flow from synthesis through
-  scan stitching, the clock tree, routing, the hold fix on the routed
-  database and the GDS, with the hand-off views (`make handoff`).
-- `make signoff`, which rebuilds everything from the sources and runs the
-  whole sign-off run and the project's own checks (scan shift, four-state
-  reset, SLVT share, floorplan and utilization, M7 reservation, clock skew,
-  insertion and SRAM lead).
+  model and the self-checking bench, with 100% of lines and branches
+  covered.
+- Constraints for `func` and `shift`. In `shift` the scan enable is a tester
+  input timed within the shift period, so its tree to 3,740 scan flops and
+  21 clock gates is timed.
+- The flow from synthesis through scan, the clock tree, routing, the hold
+  fix and the GDS. The hold fix and the ECO reroute only the nets whose pins
+  changed, with every other wire held (`runs/reroute.rst`).
+- The power grid fixed at the score banks: an M7 pair in every free stripe
+  and denser macro straps took the drop from 2.96% to 2.48%
+  (`runs/ir_grid.rst`). Outlying ungated flops get a group buffer in the
+  tree itself, which replaced the post-tree leaf buffer and took register
+  skew at SS from 93.9 to 73.8 ps (`runs/clock_skew.rst`).
+- The discard ECO (`eco/`, `flow/eco_cone.tcl`, `flow/eco.tcl`,
+  `runs/eco_discard.rst`): the case in `tests/cases/` is culled wrongly by the
+  frozen RTL (`make eco-case-frozen`) and passed by the ECO bench
+  (`make eco-bench`), both in CI.
+- The bench at `RASTER_WIDTH` = 8 (`make bench-raster8`, 8 raster cycles per
+  bin) and a check that the input register's clock gate stays closed without
+  an accepted word (`make gate-check`), both in CI.
+- Hand-off views for both databases with a check that reads them back
+  (`make handoff`, `doc/integration.rst`).
 
 Open:
-- Hold at FF passes with 4.4 ps and the IR drop with 0.04 points to spare.
-  The hold fix routes the block again, which moved one endpoint's hold by
-  5.4 ps in run 8. Sign-off's macro power for IR is the Liberty power plus
-  the specification's figure, so the drop near the score banks is
-  pessimistic.
-- One mutant survives: the input register's clock-gate enable forced on
-  (`rtl/dpp_input.sv`). It only loads the register in cycles whose data no
-  unit reads, and is listed as a survivor.
-- `RASTER_WIDTH` = 8 is not run by the committed bench.
-- The late scorer change (DISCARD eligibility) as an ECO with its own
-  sign-off configuration, and the outline as a locked goal.
+- One control mutant still survives in sign-off's count: the input
+  register's clock-gate enable forced on (`rtl/dpp_input.sv`). The register
+  is read only in the cycle after an accepted word, so no port shows it and
+  the bench, which may not look inside the design, cannot catch it.
+  `make gate-check` catches it with a bound assertion and is seen to fail on
+  that mutant.
+- The timing models carry one clock-to-output table per edge, from the
+  latest path, so a top's hold check against them is optimistic by up to
+  114.8 ps at SS on `verdict_valid`. `doc/integration.rst` gives the margin
+  to add at the receiving registers.
+- Sign-off adds the locked macro powers to the macros' Liberty power, so
+  each score bank is charged 5.7 mW against the 1.0 mW the requirements
+  assume. The IR figure is pessimistic there; no row is pending for it.
+- The locked limits plan 100,000 cells against the requirements' estimate
+  of about 50,000, and allow 8 raster cycles per bin where the design gives
+  4. Both stand as locked.
 
-## RTL freeze
+## RTL freeze and the ECO
 
-The RTL is frozen at commit 44bca3e, whose `rtl/` is unchanged since. From
-here an RTL change needs a reason from a report, a review or a failing test.
-The routed runs of this milestone called for no RTL change. The late change
-to the scorer's eligibility (the DISCARD flag) will come as an ECO on the
-frozen database, and the floorplan keeps an ECO room of 5.56 x 3.24 µm
-beside the scorer for it.
+The RTL is frozen at commit 44bca3e, whose `rtl/` is unchanged since, and
+`make` still rebuilds the frozen database from it. The driver team's late
+change (a discarding primitive never becomes an occluder) is the only change
+after the freeze. It is taken as an ECO on the frozen routed database: the
+RTL, bench and model changes are patches in `eco/` that make applies to a
+copy, and the ECO has its own sign-off configuration with the same locked
+limits, a `[frozen]` table and its own goals.
+
+## Release 1.0
+
+Release 1.0 is commit 66734a1: the RTL of commit 44bca3e, the discard ECO
+of `eco/`, and the flow that built run 10 from a clean checkout. Both
+databases are signed off at the same limits in that one run, and
+`signoff run --release` gave SIGNOFF PASS for `hayange_dpp` and
+`hayange_dpp_eco` (`runs/release.rst`). Later commits add CI targets, run
+records and documents only. The hand-off views of both databases are built
+by `make handoff` and passed their check on run 10's databases.
 
 ## Running it
 
@@ -97,45 +131,51 @@ The test command, also run by `.ci/run`:
 make ci
 ```
 
-It runs the sign-off checks `lock`, `design`, `bench` and `coverage`, the
-mutants, the four-state reset run in Icarus, the flow through placement with
-its checks, the floorplan check, and the early sign-off run on the placed
-database. The flow stops on an unconstrained endpoint, a constraint that
-matches nothing, an illegal macro or an unconnected supply.
+It runs the sign-off checks `lock`, `design`, `bench` and `coverage` of the
+frozen level and the mutants, the bench at `RASTER_WIDTH` = 8, the clock-gate
+check, the ECO level's bench and coverage, the DISCARD case on the frozen
+RTL, the four-state reset run in Icarus, the flow through placement with
+its floorplan check, and the early sign-off runs of both levels. The flow
+stops on an unconstrained endpoint, a constraint that matches nothing, an
+illegal macro or an unconnected supply.
 
-`make signoff` builds everything to the GDS and runs
-`signoff run signoff/hayange_dpp.toml` whole and then
-`scripts/signoff_checks.sh`. It takes about 70 minutes from a clean
-checkout on 15 cores. A failing own check is open when `signoff/pending`
-lists it under its name, and fails the target otherwise. Static IR drop is
-sign-off's own `ir` check, with the bump assumption of `doc/plan.rst` as its
-`[power]` sources.
+`make signoff` builds the frozen database to the GDS, builds the ECO on it
+(`make eco`), runs `signoff run` on `signoff/hayange_dpp.toml` and
+`signoff/hayange_dpp_eco.toml` side by side and then
+`scripts/signoff_checks.sh` on both databases. From a clean checkout it
+takes about 100 minutes on 15 cores. A failing own check is open when
+`signoff/pending` lists it under its name, and fails the target otherwise.
+`make handoff` writes the views of both databases and checks them.
 
 Single stages are `make synth`, `floorplan`, `pdn`, `place`, `scan`, `cts`,
-`route`, `fix`, `gds` and `handoff`, and the checks `check-floorplan`,
-`bench`, `mutants`, `reset-x`, `early` and `own-checks`. Each stage runs at
-8 threads and is redone only when the content of its inputs changes. Build
-products go to `build/`.
+`route`, `fix`, `gds`, `eco`, `handoff`, and the checks `check-floorplan`,
+`bench`, `mutants`, `reset-x`, `early`, `early-eco` and `own-checks`. Each
+stage runs at 8 threads and is redone only when the content of its inputs
+changes. Build products go to `build/`.
 
 Tools needed, all used where they are installed:
 - `signoff`, the sign-off command of this machine. Only its SIGNOFF PASS
-  counts as signed off. Run 8 of the frozen RTL is signed off.
+  counts as signed off. Run 10 of both databases is signed off.
 - Yosys with `read_slang`, OpenROAD, KLayout, Verilator 5, Icarus Verilog,
-  `jq`, Python 3 and GNU make.
+  `jq`, `patch`, Python 3 and GNU make.
 - OpenROAD-flow-scripts' ASAP7 platform under `$FLOW_HOME`, read in place.
 
 ## Layout of the repository
 
 | Path | Contents |
 |---|---|
-| `rtl/` | SystemVerilog, one module per file |
+| `rtl/` | SystemVerilog, one module per file (frozen) |
+| `eco/` | the discard ECO as patches to the RTL, bench and model |
 | `tb/` | reference model and top-level testbench |
+| `tests/cases/` | the DISCARD case |
+| `tests/bench/` | bench runner, the width-8 build and the clock-gate check |
 | `tests/models/` | behavioural models of the three SRAM macros |
 | `tests/reset_x/` | four-state reset run in Icarus |
 | `tests/scan_shift/` | scan shift simulation through every chain |
 | `constraints/` | SDC for `func`, `shift`, and the flow's optimisation |
-| `flow/` | Yosys and OpenROAD scripts, one per stage, and the hand-off views |
-| `scripts/` | outline sizing and the project's own checks |
-| `signoff/` | sign-off configuration, the locked limits and the open items |
+| `flow/` | Yosys and OpenROAD scripts, one per stage, the ECO and the hand-off views |
+| `mk/` | make rules of the ECO, the benches outside sign-off and the hand-off |
+| `scripts/` | outline sizing, the held-net reroute and the project's own checks |
+| `signoff/` | sign-off configurations of both levels and their locked limits |
 | `doc/` | specification, plan, review table and integration notes |
-| `runs/` | table of runs, run records and the layout picture |
+| `runs/` | table of runs, run records and the layout pictures |
