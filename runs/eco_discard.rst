@@ -103,6 +103,23 @@ tester's first stage (``u_tester.stage1_row[8]``): +11.0 ps in sign-off, 1.9
 ps less than the frozen block's worst path. That register is one of the
 cone's sources, and its net now also carries the ECO's cells.
 
+Slack at the 300 worst endpoints of each kind, before and after the ECO
+(``scripts/endpoint_slack.tcl`` on ``7_fix.odb`` and ``8_eco.odb`` with the
+SPEF of each report):
+
+============================== ========= ================ ===============
+Check                          Endpoints Largest drop     Largest rise
+============================== ========= ================ ===============
+Setup at SS                    300       -9.67 ps         +2.24 ps
+Hold at FF                     293       -0.20 ps         +0.24 ps
+============================== ========= ================ ===============
+
+Hold did not move. Of the setup endpoints, 21 moved by more than 0.5 ps:
+``u_tester.stage1_row[8]``, whose path now passes the extra loads on
+``depth_read_bin[3]``, and the score banks' write data pins, whose nets run
+past the ECO room among the 39 nets routed again there (at most 1.4 ps
+worse).
+
 Run 9, the same flow with the held nets as special nets, failed the ECO's
 routing and DRC checks on corner spacing (``signoff_run10.rst``,
 ``reroute.rst``). Sign-off figures of both levels are in

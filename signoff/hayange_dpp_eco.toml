@@ -101,6 +101,8 @@ reason = "bits 175:173 of the tiler word are reserved"
 # FROZEN DATABASE
 # The discard ECO adds the DISCARD input register and the scorer's new
 # eligibility cone in the ECO room, and removes the cone that it replaces.
+# The removed cells keep the frozen synthesis netlist's names, which the ECO
+# log lists under "Cells removed".
 [frozen]
 start = "build/flow/7_fix.odb"
 keep = ["ports", "pins", "pin_order", "outline", "clock_tree", "placement"]

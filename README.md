@@ -93,9 +93,9 @@ Open:
   `make gate-check` catches it with a bound assertion and is seen to fail on
   that mutant.
 - The timing models carry one clock-to-output table per edge, from the
-  latest path, so a top's hold check against them is optimistic by up to
-  114.8 ps at SS on `verdict_valid`. `doc/integration.rst` gives the margin
-  to add at the receiving registers.
+  latest path, so a top's hold check against them is optimistic, by up to
+  162.6 ps (frozen) and 241.6 ps (ECO) at SS on `verdict_valid`.
+  `doc/integration.rst` gives the margin to add at the receiving registers.
 - Sign-off adds the locked macro powers to the macros' Liberty power, so
   each score bank is charged 5.7 mW against the 1.0 mW the requirements
   assume. The IR figure is pessimistic there; no row is pending for it.
