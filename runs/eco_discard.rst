@@ -59,8 +59,9 @@ Results
 -------
 
 Run 10 is the ``make signoff SIGNOFF_FLAGS=--record`` run on a clean clone
-at commit 66734a1 (frozen database and ECO both built from an empty build
-folder). Flow extraction:
+at commit 66734a1, in a build folder that was empty at commit af19120 and
+in which make redid every stage whose inputs changed (see
+``signoff_run10.rst``). Flow extraction:
 
 .. list-table::
    :header-rows: 1

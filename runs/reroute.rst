@@ -101,8 +101,7 @@ and routes again, up to three rounds.
 Result
 ------
 
-Hold fix stage of run 10 (commit 66734a1, built from an empty build
-folder), flow extraction:
+Hold fix stage of run 10 (commit 66734a1), flow extraction:
 
 .. list-table::
    :header-rows: 1

@@ -3,7 +3,8 @@ Runs
 
 Runs 1 to 3 were made with ``make place``, runs 4 and 5 with
 ``make gds`` and runs 7 on with ``make signoff`` (runs 9 and 10 on a clean
-clone with an empty build folder, at commits b4bca44 and 66734a1), on this machine at 8 threads,
+clone at commits b4bca44 and 66734a1, whose build folder was empty when
+the first run on it started at af19120), on this machine at 8 threads,
 slow corner (SS, 0.63 V, 100 C), func mode, with scan flops, clock gates,
 5% derates (10% on the macros) and 35 ps setup uncertainty. Before the clock
 tree the clocks are ideal, so the hold column of run 3 only shows that hold is

@@ -1,9 +1,14 @@
 Sign-off of both databases (runs 9 and 10)
 ==========================================
 
-Both runs are ``make signoff SIGNOFF_FLAGS=--record`` on a clean clone of
-main with an empty build folder, at 8 threads a stage and ``-j 6`` for each
-sign-off run, the two levels side by side.
+Both runs are ``make signoff SIGNOFF_FLAGS=--record`` on one clean clone of
+main, at 8 threads a stage and ``-j 6`` for each sign-off run, the two
+levels side by side. The clone's build folder was empty when the first
+build on it started (``make gds fix`` at commit af19120). Each later run
+pulled main and redid every stage whose inputs' content had changed: run 9
+the hold fix onwards, run 10 the hold fix onwards again. Synthesis to
+routing were built once, at af19120, whose scripts for those stages are
+those of 66734a1.
 
 Run 9 (commit b4bca44)
 ----------------------

@@ -22,8 +22,11 @@ Two databases are signed off at the same locked limits: the frozen one
 (`hayange_dpp`, RTL of commit 44bca3e) and the discard ECO built on it
 (`hayange_dpp_eco`, `eco/` applied). Every figure below is from run 10,
 `make signoff SIGNOFF_FLAGS=--record` on a clean clone of commit 66734a1
-with an empty build folder (`runs/signoff_run10.rst`), unless the source
-column names another. Macro figures rest on the kit's abstract SRAM views,
+(`runs/signoff_run10.rst`), unless the source column names another. The
+clone's build folder was empty when the first run on it started at commit
+af19120; run 10 redid every stage whose inputs had changed since (hold fix,
+GDS, ECO and both sign-off runs) and kept synthesis to routing, whose
+inputs were unchanged. Macro figures rest on the kit's abstract SRAM views,
 which have typical timing only and no layout, so every slack, power and IR
 figure that involves a macro is an estimate.
 
