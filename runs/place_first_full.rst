@@ -2,7 +2,7 @@ First placement of the committed RTL
 ====================================
 
 Run 3 placed the RTL of commit 44bca3e with the flow of commit b2ab593. It is
-the milestone figure: placed timing at SS with scan flops, clock gates, 5%
+the figure that review row R5 asks for: placed timing at SS with scan flops, clock gates, 5%
 derates (10% on the macros) and 35 ps of uncertainty, against a target of no
 worse than -59 ps.
 
