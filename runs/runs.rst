@@ -4,7 +4,8 @@ Runs
 Runs 1 to 3 were made with ``make place``, runs 4 and 5 with
 ``make gds`` and runs 7 on with ``make signoff`` (runs 9 and 10 on a clean
 clone at commits b4bca44 and 66734a1, whose build folder was empty when
-the first run on it started at af19120), on this machine at 8 threads,
+the first run on it started at af19120; run 11 on a fresh clone of
+5cefa86 with an empty build folder), on this machine at 8 threads,
 slow corner (SS, 0.63 V, 100 C), func mode, with scan flops, clock gates,
 5% derates (10% on the macros) and 35 ps setup uncertainty. Before the clock
 tree the clocks are ideal, so the hold column of run 3 only shows that hold is
@@ -31,6 +32,8 @@ Run RTL          Stage      WNS (ps)   TNS (ps)   Hold (ps)  Overflow DRC   Area
 9   44bca3e      hold fix   +12.9      0          +8.4 FF    0        0     23,305     ``signoff_run10``
     ECO          ECO        +12.9      0          +8.4 FF    0        18    23,309     ``signoff_run10``
 10  44bca3e      hold fix   +12.9      0          +8.3 FF    0        0     23,305     ``signoff_run10``
+    ECO          ECO        +11.0      0          +8.3 FF    0        0     23,309     ``signoff_run10``
+11  44bca3e      hold fix   +12.9      0          +8.3 FF    0        0     23,305     ``signoff_run10``
     ECO          ECO        +11.0      0          +8.3 FF    0        0     23,309     ``signoff_run10``
 === ============ ========== ========== ========== ========== ======== ===== ========== ========================
 

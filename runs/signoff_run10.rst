@@ -1,5 +1,5 @@
-Sign-off of both databases (runs 9 and 10)
-==========================================
+Sign-off of both databases (runs 9 to 11)
+=========================================
 
 Both runs are ``make signoff SIGNOFF_FLAGS=--record`` on one clean clone of
 main, at 8 threads a stage and ``-j 6`` for each sign-off run, the two
@@ -81,6 +81,22 @@ Compared with run 8: setup at SS is 6.7 ps lower (+19.6 ps then), hold at
 FF is 3.9 ps higher (+4.4 ps), the IR drop fell from 2.96% to 2.48%, the
 register skew at SS from 93.9 to 73.8 ps, and the clock slew from 49.2 to
 39.4 ps.
+
+Run 11 (commit 5cefa86, empty build folder)
+------------------------------------------------------
+
+A fresh clone of main at 5cefa86, whose flow scripts are those of 66734a1,
+with a new, empty build folder, rebuilt everything with the same target:
+
+.. code-block:: text
+
+   SIGNOFF PASS hayange_dpp: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+   SIGNOFF PASS hayange_dpp_eco: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+
+The own checks passed on both databases. The flow reports of the hold fix and the ECO (slack at
+SS and FF, cell counts) are identical to run 10's, and so is every figure
+of both sign-off reports but the bench's simulation time, so the flow
+repeats exactly at 8 threads and run 10's figures stand for both.
 
 Not run here: ``signoff run --release`` (``release.rst``), the hand-off
 views and their check (``make handoff``, see ``doc/integration.rst``).

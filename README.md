@@ -26,7 +26,9 @@ Two databases are signed off at the same locked limits: the frozen one
 clone's build folder was empty when the first run on it started at commit
 af19120; run 10 redid every stage whose inputs had changed since (hold fix,
 GDS, ECO and both sign-off runs) and kept synthesis to routing, whose
-inputs were unchanged. Macro figures rest on the kit's abstract SRAM views,
+inputs were unchanged. Run 11, the same target on a fresh clone of commit
+5cefa86 with an empty build folder, rebuilt everything and gave the same
+verdicts, with identical flow reports at every stage it shares with run 10. Macro figures rest on the kit's abstract SRAM views,
 which have typical timing only and no layout, so every slack, power and IR
 figure that involves a macro is an estimate.
 
