@@ -54,7 +54,7 @@ $(STAMPS)/pdn: $(FLOW_DIR)/2_floorplan.odb FORCE
 	$(call stamp,$< flow/pdn.tcl $(FLOW_COMMON))
 
 $(STAMPS)/place: $(FLOW_DIR)/3_pdn.odb FORCE
-	$(call stamp,$< flow/place.tcl $(FLOW_COMMON) $(SDC))
+	$(call stamp,$< flow/place.tcl flow/spares.tcl $(FLOW_COMMON) $(SDC))
 
 $(STAMPS)/report: $(FLOW_DIR)/4_place.odb FORCE
 	$(call stamp,$< flow/report.tcl $(FLOW_COMMON) $(SDC))
@@ -171,56 +171,71 @@ reset-x:
 early: $(FLOW_DIR)/4_place.odb
 	signoff run $(SIGNOFF_CONFIG) --early $< --out $(CI_DIR)/early
 
-# The ECO level is never placed by CI, so its early run reads the netlist
-# synthesized from the patched RTL.
-.PHONY: early-eco
+# The ECO levels are never placed by CI, so their early runs read the
+# netlists synthesized from the patched RTL.
+.PHONY: early-eco early-metal
 early-eco: eco-synth
 	signoff run signoff/hayange_dpp_eco.toml --early $(ECO_FLOW_DIR)/1_synth.v --out $(CI_DIR)/early_eco
+
+early-metal: metal-synth
+	signoff run signoff/hayange_dpp_metal_eco.toml --early $(METAL_FLOW_DIR)/1_synth.v --out $(CI_DIR)/early_metal
 
 # SIGN-OFF
 # The whole sign-off run on the final database and GDS, and the project's
 # own checks beside it. Both run whatever the other gives.
 SIGNOFF_DIR := build/signoff/hayange_dpp
 ECO_SIGNOFF_DIR := build/signoff/hayange_dpp_eco
+METAL_SIGNOFF_DIR := build/signoff/hayange_dpp_metal_eco
+METAL_SIGNOFF_CONFIG := signoff/hayange_dpp_metal_eco.toml
 # SIGNOFF_FLAGS=--record renews runs/signoff.csv.
 SIGNOFF_FLAGS ?=
 
 .PHONY: signoff own-checks
 
-signoff: gds fix eco
+signoff: gds fix eco metal
 	mkdir -p build/signoff
 	status=0; \
-	signoff run $(SIGNOFF_CONFIG) -j 6 --out $(SIGNOFF_DIR) $(SIGNOFF_FLAGS) > $(SIGNOFF_DIR).log 2>&1 & frozen=$$!; \
-	signoff run $(ECO_SIGNOFF_CONFIG) -j 6 --out $(ECO_SIGNOFF_DIR) $(SIGNOFF_FLAGS) > $(ECO_SIGNOFF_DIR).log 2>&1 & eco=$$!; \
+	signoff run $(SIGNOFF_CONFIG) -j 4 --out $(SIGNOFF_DIR) $(SIGNOFF_FLAGS) > $(SIGNOFF_DIR).log 2>&1 & frozen=$$!; \
+	signoff run $(ECO_SIGNOFF_CONFIG) -j 4 --out $(ECO_SIGNOFF_DIR) $(SIGNOFF_FLAGS) > $(ECO_SIGNOFF_DIR).log 2>&1 & eco=$$!; \
+	signoff run $(METAL_SIGNOFF_CONFIG) -j 4 --out $(METAL_SIGNOFF_DIR) $(SIGNOFF_FLAGS) > $(METAL_SIGNOFF_DIR).log 2>&1 & metal=$$!; \
 	wait $$frozen || status=1; \
 	wait $$eco || status=1; \
-	tail -n 4 $(SIGNOFF_DIR).log $(ECO_SIGNOFF_DIR).log; \
+	wait $$metal || status=1; \
+	tail -n 4 $(SIGNOFF_DIR).log $(ECO_SIGNOFF_DIR).log $(METAL_SIGNOFF_DIR).log; \
 	$(MAKE) own-checks || status=1; \
 	exit $$status
 
-# The project's own checks on both databases.
-own-checks: gds fix eco
+# The project's own checks on the three databases.
+own-checks: gds fix eco metal
 	status=0; \
 	bash scripts/signoff_checks.sh || status=1; \
 	env DATABASE=$(ECO_FLOW_DIR)/8_eco.odb SPEF=$(ECO_FLOW_DIR)/8_eco.spef DESIGN_JSON=$(ECO_DESIGN_JSON) \
 	  CHAIN_REPORT=$(ECO_REPORTS)/8_eco_scan_chains.txt ECO_APPLIED=1 OWN_CHECKS_DIR=build/signoff/own_eco \
 	  bash scripts/signoff_checks.sh || status=1; \
+	env DATABASE=$(METAL_FLOW_DIR)/9_metal.odb SPEF=$(METAL_FLOW_DIR)/9_metal.spef DESIGN_JSON=$(METAL_DESIGN_JSON) \
+	  CHAIN_REPORT=$(METAL_REPORTS)/9_metal_scan_chains.txt ECO_APPLIED=1 OWN_CHECKS_DIR=build/signoff/own_metal \
+	  bash scripts/signoff_checks.sh || status=1; \
 	exit $$status
 
 # CONTINUOUS INTEGRATION
-# Each sign-off call prints PARTIAL at best and exits non-zero on FAIL.
+# Each sign-off call prints PARTIAL at best and exits non-zero on FAIL. The
+# two ECO syntheses run beside the benches, each on one thread, and their
+# early runs come last.
 ci:
-	$(MAKE) bench
-	$(MAKE) mutants
-	$(MAKE) bench-raster8
-	$(MAKE) gate-check
-	$(MAKE) eco-bench
-	$(MAKE) eco-case-frozen
-	$(MAKE) reset-x
-	$(MAKE) place
-	$(MAKE) check-floorplan
-	$(MAKE) early
+	$(MAKE) eco-source metal-source
+	mkdir -p $(CI_DIR)
+	$(MAKE) eco-synth > $(CI_DIR)/eco_synth.log 2>&1 & eco=$$!; \
+	$(MAKE) metal-synth > $(CI_DIR)/metal_synth.log 2>&1 & metal=$$!; \
+	status=0; \
+	for target in bench mutants bench-raster8 gate-check eco-bench eco-case-frozen metal-bench \
+	    metal-case-discard reset-x place check-floorplan early; do \
+	  $(MAKE) $$target || { echo "ci: $$target failed"; status=1; }; \
+	done; \
+	wait $$eco || { tail -5 $(CI_DIR)/eco_synth.log; status=1; }; \
+	wait $$metal || { tail -5 $(CI_DIR)/metal_synth.log; status=1; }; \
+	exit $$status
 	$(MAKE) early-eco
+	$(MAKE) early-metal
 
 # ECO, BENCH AND HAND-OFF RULES
 include $(sort $(wildcard mk/*.mk))

@@ -314,6 +314,35 @@ address at the top. They are never rotated by 90 degrees.
 * Pins: ``tiler_*`` on the west edge (M4), ``verdict_*`` on the east edge
   (M4), ``clk``, ``rst_n`` and ``scan_*`` on the south edge (M5).
 
+Spare cells
+-----------
+
+A metal-only change needs cells in the base layers. We add 40 groups of
+spares to the 41,945 functional cells, 520 cells in all (1.2%). Each group
+holds two INVx1, two NAND2x1, two NOR2x1, one AOI22x1, one OAI22x1, one
+AO22x1, one BUFx2, one HB1xp67 delay cell, one SDFHx1 scan flop and one
+TIELOx1. The kit has no MUX2, so the AO22 stands in for it with one of the
+group's inverters on the select. Every register of the design is an SDFHx1
+with its reset in the D logic, so one flop kind serves both uses.
+
+``flow/spares.tcl`` creates them right after timing-driven global
+placement and before repair, on a grid of 20 µm across and 15 µm up over
+the core. A grid point takes a group when it lies outside every macro halo
+and the ECO room, and when placed cells fill at least 20% of the free area
+of its 20 x 15 µm window, so the groups follow the logic band, the scorer
+and input beside the score banks, and the cells in the macro channels. In
+a full cell the farthest point is ``hypot(10, 7.5)`` = 12.5 µm from a group.
+Cells at the band's edges and in the channels lie farther, so every
+register of the scorer, the tester and the verdict FIFO that is over 20 µm
+from a group gets a group of its own. On the run-12 placement this gave 36
+grid groups and 4 such groups, and the farthest of those registers lies
+19.1 µm from a group.
+
+Gate inputs and the flop's D are tied to the group's tie cell. The gates,
+the tie cells and the tie nets are dont_touch, so no repair uses them. The
+flops stay free, so the clock tree reaches them and the scan chains take
+them, which adds five flops to each chain.
+
 Routing layers and power
 ------------------------
 

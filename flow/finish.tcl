@@ -11,7 +11,10 @@ read_def $::env(DEF)
 set_routing_layers -signal M2-M7 -clock M4-M7
 
 # FILL
-filler_placement {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R}
+# A metal-only change keeps the fill of the base layers as it is.
+if {![info exists ::env(KEEP_FILL)]} {
+  filler_placement {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R}
+}
 check_placement -verbose
 
 add_global_connection -net VDD -inst_pattern .* -pin_pattern {^VDD$} -power

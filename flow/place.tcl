@@ -45,6 +45,8 @@ place_pins -hor_layers M4 -ver_layers M5 -corner_avoidance 2.16
 # GLOBAL PLACEMENT
 global_placement -timing_driven -density $density
 
+source flow/spares.tcl
+
 # PORT BUFFERS
 # Every switching port gets its own buffer, so that the GPU top sees one
 # known load and drive at each pin. The clock goes to the tree, and the

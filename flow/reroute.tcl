@@ -29,7 +29,13 @@ proc snapshot_nets {block} {
 # are routed in a session of their own from the DEF, where every other net's
 # wires are FIXED. Their new wires are then put back among the others, and
 # the database is read again from that DEF.
-proc reroute_changed {block snapshot prefix final_db} {
+# Options: env, a list of VAR=VALUE for the routing and finishing sessions,
+# and cells, a list of cells whose pins the held wires must leave free.
+proc reroute_changed {block snapshot prefix final_db {options {}}} {
+  set session_env {}
+  if {[dict exists $options env]} {
+    set session_env [dict get $options env]
+  }
   set changed {}
   foreach net [$block getNets] {
     if {[$net isSpecial]} continue
@@ -69,6 +75,12 @@ proc reroute_changed {block snapshot prefix final_db} {
       puts $channel "[expr {[$box xMin] - 100}] [expr {[$box yMin] - 100}] [expr {[$box xMax] + 100}] [expr {[$box yMax] + 100}]"
     }
   }
+  if {[dict exists $options cells]} {
+    foreach inst [dict get $options cells] {
+      set box [$inst getBBox]
+      puts $channel "[expr {[$box xMin] - 100}] [expr {[$box yMin] - 100}] [expr {[$box xMax] + 100}] [expr {[$box yMax] + 100}]"
+    }
+  }
   close $channel
   puts "Cells new or moved: [dict size $moved]"
   write_def ${prefix}_unrouted.def
@@ -78,7 +90,7 @@ proc reroute_changed {block snapshot prefix final_db} {
   # nets are routed again, up to three rounds.
   for {set round 1} {1} {incr round} {
     exec python3 scripts/def_held.py hold ${prefix}_unrouted.def ${prefix}_changed.txt $tech_lef ${prefix}_held.def ${prefix}_boxes.txt >@ stdout 2>@ stderr
-    exec env DEF=${prefix}_held.def OUT=${prefix}_routed.def REPORT=${prefix} \
+    exec env {*}$session_env DEF=${prefix}_held.def OUT=${prefix}_routed.def REPORT=${prefix} \
       openroad -exit -no_init flow/route_held.tcl > ${prefix}_route_held_$round.log 2>@ stderr
     if {![regexp {Routing violations: (\d+)} [exec cat ${prefix}_route_held_$round.log] -> violations]} {
       error "no violation count in ${prefix}_route_held_$round.log"
@@ -95,6 +107,6 @@ proc reroute_changed {block snapshot prefix final_db} {
     close $channel
   }
   exec python3 scripts/def_held.py splice ${prefix}_unrouted.def ${prefix}_routed.def ${prefix}_changed.txt ${prefix}_spliced.def >@ stdout 2>@ stderr
-  exec env DEF=${prefix}_spliced.def OUT=$final_db \
+  exec env {*}$session_env DEF=${prefix}_spliced.def OUT=$final_db \
     openroad -exit -no_init flow/finish.tcl > ${prefix}_finish.log 2>@ stderr
 }

@@ -146,10 +146,16 @@ proc remove_tie {net} {
   return 0
 }
 
+# A spare flop drives nothing until the chain takes it.
 proc output_net {inst} {
-  set net [[$inst findITerm QN] getNet]
+  set output [$inst findITerm QN]
+  set net [$output getNet]
   if {$net eq "NULL"} {
-    error "[$inst getName] has no QN net"
+    if {![string match spare_* [$inst getName]]} {
+      error "[$inst getName] has no QN net"
+    }
+    set net [odb::dbNet_create [$inst getBlock] [$inst getName]_scan]
+    $output connect $net
   }
   return $net
 }
@@ -164,7 +170,16 @@ for {set strip 0} {$strip < $chain_count} {incr strip} {
   foreach inst $chain {
     set si [$inst findITerm SI]
     set tie [$si getNet]
+    # A spare group's tie net is dont_touch, and lets its flop's SI go here
+    # alone.
+    set held [expr {$tie ne "NULL" && [$tie isDoNotTouch]}]
+    if {$held} {
+      $tie setDoNotTouch 0
+    }
     $si disconnect
+    if {$held} {
+      $tie setDoNotTouch 1
+    }
     if {$tie ne "NULL"} {
       incr removed_ties [remove_tie $tie]
     }

@@ -16,7 +16,7 @@ define verilate_bench
 	  || { tail -20 $(1)/build.log; echo "bench build failed, see $(1)/build.log"; exit 1; }
 endef
 
-.PHONY: bench-raster8 gate-check gate-check-mutant eco-case-frozen eco-bench
+.PHONY: bench-raster8 gate-check gate-check-mutant eco-case-frozen eco-bench metal-case-discard metal-bench
 
 # RASTER WIDTH 8
 # The signed-off bench runs the design's own width of 16. This build sets the
@@ -71,3 +71,21 @@ ECO_SIGNOFF_CONFIG := signoff/hayange_dpp_eco.toml
 
 eco-bench: eco-source
 	signoff run $(ECO_SIGNOFF_CONFIG) --only lock,design,bench,coverage --out $(CI_DIR)/eco_bench
+
+# NO_CULL
+# The NO_CULL bench and model on the discard RTL must fail on the hidden pair
+# of the NO_CULL case, which the discard control culls in a pass opened with
+# NO_CULL set.
+METAL_DISCARD_DIR := $(CI_DIR)/metal_case_discard
+METAL_CASE_RUN := +test=forward
+METAL_CASE_FAILURE := ^BENCH FAIL verdict 0e020140 \(primitive 0e02 bin 2 cull 1\), expected 0e020100 \(primitive 0e02 bin 2 cull 0\)
+
+metal-case-discard: eco-source metal-source
+	$(call verilate_bench,$(METAL_DISCARD_DIR),$$(jq -r '.files[]' $(ECO_DESIGN_JSON)) $$(jq -r '.bench.files[]' $(METAL_DESIGN_JSON)),)
+	$(BENCH_RUN) -x '$(METAL_CASE_FAILURE)' $(METAL_DESIGN_JSON) $(METAL_DISCARD_DIR)/obj/bench $(METAL_DISCARD_DIR)/runs '$(METAL_CASE_RUN)'
+
+# The metal level's bench, coverage and design checks through sign-off.
+METAL_SIGNOFF_CONFIG := signoff/hayange_dpp_metal_eco.toml
+
+metal-bench: metal-source
+	signoff run $(METAL_SIGNOFF_CONFIG) --only lock,design,bench,coverage --out $(CI_DIR)/metal_bench
