@@ -10,51 +10,79 @@ are specified in Hayange-DPP interface, section Ports.
 Hand-off views
 --------------
 
-We hand off two sets of views, written by the same rules. The sets quoted
+We hand off three sets of views, written by the same rules. The sets quoted
 here were written from the two databases of run 10, which both passed
-sign-off:
+sign-off, except where another run is named:
 
 * the frozen set, from the frozen database (``build/flow/7_fix.odb`` and
   ``build/flow/7_final.gds``), into ``build/flow/handoff/``;
 * the ECO set, from the discard ECO database (``build/eco/flow/8_eco.odb``
-  and ``build/eco/flow/8_eco.gds``), into ``build/eco/flow/handoff/``.
+  and ``build/eco/flow/8_eco.gds``), into ``build/eco/flow/handoff/``;
+* the metal set, from the metal ECO database
+  (``build/metal_eco/flow/9_metal.odb`` and
+  ``build/metal_eco/flow/9_metal.gds``), into
+  ``build/metal_eco/flow/handoff/``.
 
-``make handoff-frozen`` and ``make handoff-eco`` write one set each, and
-``make handoff`` both. A set is written again when the content of its
-database, its GDS or a script that writes it changes. The ECO database is
-made by ``make eco``, so the ECO set needs that first.
+``make handoff-frozen``, ``make handoff-eco`` and ``make handoff-metal``
+write one set each, and ``make handoff`` all three. A set is written again
+when the content of its database, its GDS or a script that writes it
+changes. The ECO database is made by ``make eco`` and the metal ECO
+database by ``make metal``, so their sets need those first. No metal set has
+been written yet.
 
-========================= =====================================================
-File                      Contents
-========================= =====================================================
-``hayange_dpp.lef``       Abstract: outline, 231 signal pins, VDD and VSS on
-                          M9, obstructions, with the M7 bus stripes left open
-``hayange_dpp_slow.lib``  Timing model at SS (0.63 V, 100 C), func mode
-``hayange_dpp_fast.lib``  Timing model at FF (0.77 V, 0 C), func mode
-``hayange_dpp.v``         Routed netlist, without taps, fillers, decaps or
-                          supply pins
-``hayange_dpp.spef``      Parasitics of the routed database, for SS and FF
-``hayange_dpp_func.sdc``  Constraints of the functional mode
-``hayange_dpp_shift.sdc`` Constraints of the scan shift mode
-``timing_model_func.sdc`` The func constraints that the models are written from
-``hayange_dpp.gds``       Layout, with empty macro cells
-========================= =====================================================
+============================ ==================================================
+File                         Contents
+============================ ==================================================
+``hayange_dpp.lef``          Abstract: outline, 231 signal pins, VDD and VSS
+                             on M9, obstructions, with the M7 bus stripes
+                             left open
+``hayange_dpp_slow.lib``     Max timing model at SS (0.63 V, 100 C), func
+                             mode, for setup
+``hayange_dpp_slow_min.lib`` Min timing model at SS, func mode, for hold
+``hayange_dpp_fast.lib``     Max timing model at FF (0.77 V, 0 C), func
+                             mode, for setup
+``hayange_dpp_fast_min.lib`` Min timing model at FF, func mode, for hold
+``hayange_dpp.v``            Routed netlist, without taps, fillers, decaps or
+                             supply pins
+``hayange_dpp.spef``         Parasitics of the routed database, for SS and FF
+``hayange_dpp_func.sdc``     Constraints of the functional mode
+``hayange_dpp_shift.sdc``    Constraints of the scan shift mode
+``timing_model_func.sdc``    The func constraints that the models are written
+                             from
+``hayange_dpp.gds``          Layout, with empty macro cells
+============================ ==================================================
 
 The view check of each set writes ``handoff_check_slow.rpt`` and
 ``handoff_check_fast.rpt`` into the reports folder of the set's flow folder
-(``build/flow/reports/`` for the frozen set and ``build/eco/flow/reports/``
-for the ECO set).
+(``build/flow/reports/``, ``build/eco/flow/reports/`` and
+``build/metal_eco/flow/reports/``).
 
 Using the views
 ---------------
 
 * Floorplan and routing use the abstract. Its pins lie on the edges given
   below, and the top routes over the block only in the M7 bus stripes.
-* Timing at the top reads ``hayange_dpp_slow.lib`` into its slow corner and
-  ``hayange_dpp_fast.lib`` into its fast one. The cell is ``hayange_dpp``.
+* Timing at the top reads two models into each corner: the max model, from
+  which setup is timed, and the min model, from which hold is timed. The
+  cell is ``hayange_dpp`` in both. In OpenSTA and OpenROAD, after the kit's
+  Liberty has been read into each corner without ``-min`` or ``-max``:
+
+  .. code-block:: tcl
+
+     read_liberty -corner slow -max hayange_dpp_slow.lib
+     read_liberty -corner slow -min hayange_dpp_slow_min.lib
+     read_liberty -corner fast -max hayange_dpp_fast.lib
+     read_liberty -corner fast -min hayange_dpp_fast_min.lib
+
+  A top with a single corner drops ``-corner``. The max model must never be
+  read alone for hold, since its clock to output tables hold the latest
+  paths.
 * A flat run reads ``hayange_dpp.v`` beside the top's netlist, the kit's
   Liberty, and ``hayange_dpp.spef`` with ``read_spef -path`` for the block's
-  instance, at each corner.
+  instance, at each corner. In a trial with OpenROAD 26Q2 and
+  ``link_design -hier``, the block's port nets came out without their wire
+  this way (see Hold at the top), so the capacitance of those nets should be
+  checked before a flat result is trusted.
 * The GDS merges into the top's. Its macro cells are empty, like the kit's.
 * The block alone is timed with the two mode SDCs, which need nothing
   outside the views.
@@ -66,8 +94,9 @@ ever hold more.
 Timing models
 -------------
 
-Each model is written by ``write_timing_model`` in an OpenROAD session that
-reads only its own corner's libraries and the extracted parasitics. With both
+Both models of a corner are written from one ``write_timing_model`` run, in
+an OpenROAD session that reads only that corner's libraries and the
+extracted parasitics. With both
 corners read, the fast model gets the slow clock to output, which hides hold
 at the top. The constraints that the models are written from have no
 driving cell and no port loads:
@@ -100,11 +129,33 @@ the view check found them wrong:
   ``scan_out[1]``, in both sets.
 * VDD and VSS come out as signal inputs and are written as supply pins.
 
+``write_timing_model`` writes one clock to output table for each output
+edge, from the latest path. The same session therefore fits a second set of
+tables to the block's earliest arrivals, at the same two loads, and writes
+them into the min model (``hayange_dpp_slow_min.lib``, library
+``hayange_dpp_slow_min``, and likewise at FF). Everything else in the min
+model is the same as in the max model, the setup and hold values among it.
+OpenSTA takes setup from the max library and hold from the min library, so
+both checks get the block's own values. In the early-arc run on the release
+1.0 database the early tables lay up to 171.1 ps at SS and 95.7 ps at FF
+under those of ``write_timing_model``, both on the falling edge of
+``verdict_valid``.
+
+The early and late tables cannot share one file. OpenSTA keeps only the
+first of two ``rising_edge`` groups between the same pins. In a trial on a
+small block, the top read its setup and its hold arrival from whichever
+group came first.
+
 The clock to output tables stay underated. The top's own cell derates apply
 to them as to any cell and give the block's derated arrival, so the block's
-instance must get the same derates as the top's cells and no more. Setup and
-hold values carry the block's derates already, and the top must not derate
-them again (no ``-cell_check`` derate on the block).
+instance must get the same derates as the top's cells and no more. The late
+tables are taken back by the late derate and the early tables by the early
+derate. Setup and hold values carry the block's derates already, and the top
+must not derate them again (no ``-cell_check`` derate on the block).
+
+The transition tables of the min model are those of the max model, from the
+latest path. We have not measured how far the earliest path's edge at the
+pin differs.
 
 The setup and hold values are scalars taken with a sharp edge at the pin.
 A slow edge from the top's driver makes the first gate inside slower, which
@@ -133,47 +184,79 @@ View check
 ``scripts/check_views.tcl`` runs in ``make handoff`` at each corner of each
 set, in two sessions. The first times the routed database flat, with the
 set's SPEF, the constraints that the models are written from and the func
-loads. The second reads the abstract and the model back into an empty top
-with the block's ports, times it with a propagated clock, the func loads and
-the func SDC's cell derates, and compares. It fails on:
+loads. The second reads the abstract and both models back into an empty top
+with the block's ports, the max model with ``-max`` and the min model with
+``-min``, times it with a propagated clock, the func loads and the func
+SDC's cell derates, and compares. It fails on:
 
-* a netlist port that the database, the abstract or the model lacks, has
+* a netlist port that the database, the abstract or either model lacks, has
   with another direction, or has in excess, and supply pins other than VDD
-  and VSS in either view;
+  and VSS in any view;
+* a missing min model, in which case the max model is read for hold as well,
+  as a top with that model alone would, and the early arcs show the cost;
 * an M7 obstruction of the abstract inside a bus stripe of the database;
-* a flat port path without an arc in the model, or an arc without a path;
-* a setup, hold or clock to output figure that differs from the flat one by
-  more than 1 ps, bit by bit, reported by each bus's worst bit.
+* a flat port path without an arc in the models, or an arc without a path;
+* a setup or hold value, or an early or late clock to output arrival, that
+  differs from the flat one by more than 1 ps, bit by bit, reported by each
+  bus's worst bit.
 
-The 1 ps tolerance is under an eighth of the block's least hold slack
-(8.3 ps at FF in run 10, in both sets). The setup and hold values are the
-block's own, and the clock to output tables are fitted at two loads, so what
-is left is their curvature between them. In run 10 the check passed at both
-corners for both sets, with differences of 0.7 ps at most (``scan_out[5]``
-at SS).
+The early arcs are held to the flat block's earliest port paths and the
+late arcs to its latest. The 1 ps tolerance is under an eighth of the
+block's least hold slack (8.3 ps at FF in run 10, in both sets). The setup
+and hold values are the block's own, and both sets of clock to output tables
+are fitted at two loads, so what is left is their curvature between them.
+
+In the early-arc run on the release 1.0 database (frozen set only, record
+``runs/handoff_early_arcs.rst``) the check passed at both corners. The
+largest differences were:
+
+====== ============================= =============================
+Corner Early arcs                    Late arcs
+====== ============================= =============================
+SS     0.5 ps (``scan_out[5]`` fall) 0.7 ps (``scan_out[5]`` fall)
+FF     0.3 ps (``scan_out[3]`` rise) 0.4 ps (``scan_out[3]`` rise)
+====== ============================= =============================
+
+The setup and hold values agreed within 0.05 ps. The late arcs match those of
+run 10, and the ECO set has not yet been checked with early arcs.
 
 Hold at the top
 ~~~~~~~~~~~~~~~
 
-A model has one clock to output table for each edge, written from the
-latest path, and the top reads its earliest arrival from the same table.
-Where the block's earliest path to an output is shorter, hold at the top is
-met by less than it shows. The view check reports the shortfall of each
-output group. In run 10:
+``tests/handoff_top/`` places the block between kit registers
+(``DFFHQNx1_ASAP7_75t_R``) in a small top and times it at both corners in one
+session, with the clock and derates of the func SDC. Its capture registers
+sit on ``verdict_valid``, ``tiler_ready``, ``verdict_data[15]`` and
+``scan_out[7]``. Each arrival at a capture register is compared with the
+flat block's earliest and latest arrival at that port, timed alone with the
+register's pin as its load:
 
-==================== ========= ========= ========= =========
-Outputs              Frozen SS Frozen FF ECO SS    ECO FF
-==================== ========= ========= ========= =========
-``verdict_valid``    162.6 ps  90.9 ps   241.6 ps  124.0 ps
-``tiler_ready``      88.7 ps   52.3 ps   167.5 ps  84.9 ps
-``verdict_data``     23.3 ps   11.1 ps   23.3 ps   11.1 ps
-``scan_out``         19.3 ps   10.2 ps   19.3 ps   10.2 ps
-==================== ========= ========= ========= =========
+.. code-block:: text
 
-The top must keep this much more hold slack at the registers that these
-outputs reach, or time them flat. The ECO lengthens the latest paths to
-``verdict_valid`` and ``tiler_ready`` while their earliest paths stay the
-same, which raises their shortfall by about 79 ps at SS and 33 ps at FF.
+   bash tests/handoff_top/run.sh                  # both models, must pass
+   FORM=max_only bash tests/handoff_top/run.sh    # max model alone, fails
+
+``FLOW_DIR`` or ``HANDOFF_DIR`` selects the set. The flat reference is the
+block alone because the trial with the flat block inside the top lost the
+port nets' wire. In the early-arc run the hold check at the top read these
+earliest arrivals (falling edge at SS and FF):
+
+==================== ======= ========== ============ ===============
+Output               Corner  Flat block Both models  Max model alone
+==================== ======= ========== ============ ===============
+``verdict_valid``    SS      437.7 ps   437.5 ps     600.0 ps
+``tiler_ready``      SS      441.0 ps   440.8 ps     529.3 ps
+``verdict_data[15]`` SS      404.9 ps   404.7 ps     427.4 ps
+``scan_out[7]``      SS      373.4 ps   373.1 ps     392.5 ps
+``verdict_valid``    FF      260.2 ps   260.1 ps     351.0 ps
+``tiler_ready``      FF      260.4 ps   260.2 ps     312.6 ps
+``verdict_data[15]`` FF      239.0 ps   238.9 ps     249.7 ps
+``scan_out[7]``      FF      219.4 ps   219.3 ps     228.8 ps
+==================== ======= ========== ============ ===============
+
+With both models every early and late arrival lay within 0.4 ps of the
+flat block, and the setup check read the latest arrival as before. The max
+model alone failed on all 16 early arrivals, by up to 162.3 ps.
 
 Outline and pins
 ----------------

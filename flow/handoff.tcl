@@ -120,21 +120,22 @@ if {$view eq "layout"} {
   # outside load and with a probe load just above the func loads, and the
   # view check tests the fit at those loads. The tables stay underated, since
   # the top's cell derates apply to them as to any cell, so the block's
-  # figures are taken back by the late derate, which is the same on cells
-  # and nets.
-  set late [regexp -all -inline -line {^set_timing_derate -late -(?:cell|net)_delay [\d.]+$} \
-    [read [open $handoff_dir/timing_model_func.sdc]]]
-  if {[llength $late] != 2 || [lindex $late 0 end] != [lindex $late 1 end]} {
-    error "no single late derate for cells and nets in timing_model_func.sdc"
+  # figures are taken back by the derate of their own side, which is the same
+  # on cells and nets.
+  set sdc_text [read [open $handoff_dir/timing_model_func.sdc]]
+  set derates {}
+  foreach side {early late} {
+    set found [regexp -all -inline -line "^set_timing_derate -$side -(?:cell|net)_delay \[\\d.\]+\$" $sdc_text]
+    if {[llength $found] != 2 || [lindex $found 0 end] != [lindex $found 1 end]} {
+      error "no single $side derate for cells and nets in timing_model_func.sdc"
+    }
+    dict set derates $side [lindex $found 0 end]
   }
-  set late [lindex $late 0 end]
   set probe 11.52
   set unloaded {}
   foreach port [all_outputs] {
     dict for {key value} [output_figures $port] {
-      if {[lindex $key 1] eq "late"} {
-        dict set unloaded $key [expr {$value / $late}]
-      }
+      dict set unloaded $key [expr {$value / [dict get $derates [lindex $key 1]]}]
     }
   }
   # A load set after read_spef is timed wrongly until the parasitics are
@@ -143,9 +144,7 @@ if {$view eq "layout"} {
   read_spef -corner $view $handoff_dir/hayange_dpp.spef
   foreach port [all_outputs] {
     dict for {key value} [output_figures $port] {
-      if {[lindex $key 1] eq "late"} {
-        dict set figures $key [expr {$value / $late}]
-      }
+      dict set figures $key [expr {$value / [dict get $derates [lindex $key 1]]}]
     }
   }
 
@@ -158,17 +157,25 @@ if {$view eq "layout"} {
   }
 
   # REWRITE
+  # Two models are written from the one that write_timing_model gives. They
+  # differ only in the clock to output tables, fitted to the latest arrivals
+  # in the max model and to the earliest in the min model. OpenSTA keeps only
+  # the first of two arcs of one type between the same pins, so both tables
+  # cannot share a file. Setup and hold values are the same in both, since
+  # the top takes setup from its max library and hold from its min one.
   # VDD and VSS come out as signal inputs and are made supply pins.
-  set kinds {setup_rising setup hold_rising hold rising_edge late min_clock_tree_path {} max_clock_tree_path {}}
+  set kinds {setup_rising setup hold_rising hold rising_edge output min_clock_tree_path {} max_clock_tree_path {}}
   set lines {}
+  set min_lines {}
   set replaced {}
-  set largest {setup {0 none} late {0 none}}
+  set largest {setup {0 none} late {0 none} early {0 none}}
   set supplies {}
   set pin ""
   set kind ""
   set rf ""
   set pin_load ""
   set skip ""
+  set named 0
   foreach line [split [read [open $model_file]] \n] {
     if {$skip ne ""} {
       if {$line eq "$skip\}"} {
@@ -176,20 +183,24 @@ if {$view eq "layout"} {
       }
       continue
     }
-    if {[regexp {^(\s*)pin\("(VDD|VSS)"\) \{$} $line -> indent supply]} {
-      lappend lines "${indent}pg_pin(\"$supply\") \{" \
+    set min_line $line
+    if {[regexp {^library \(hayange_dpp_\w+\) \{$} $line]} {
+      set min_line "library (hayange_dpp_${view}_min) \{"
+      set named 1
+    } elseif {[regexp {^(\s*)pin\("(VDD|VSS)"\) \{$} $line -> indent supply]} {
+      set supply_lines [list "${indent}pg_pin(\"$supply\") \{" \
         "${indent}  voltage_name : \"$supply\";" \
         "${indent}  pg_type : [dict get {VDD primary_power VSS primary_ground} $supply];" \
-        "${indent}\}"
+        "${indent}\}"]
+      lappend lines {*}$supply_lines
+      lappend min_lines {*}$supply_lines
       lappend supplies $supply
       set skip $indent
       continue
-    }
-    if {[regexp {^(\s*)nom_voltage\s*:\s*([\d.]+);} $line -> indent volts]} {
-      lappend lines $line "${indent}voltage_map(\"VDD\", $volts);" "${indent}voltage_map(\"VSS\", 0);"
-      continue
-    }
-    if {[regexp {^\s*pin\("([^"]+)"\)} $line -> pin]} {
+    } elseif {[regexp {^(\s*)nom_voltage\s*:\s*([\d.]+);} $line -> indent volts]} {
+      set line [join [list $line "${indent}voltage_map(\"VDD\", $volts);" "${indent}voltage_map(\"VSS\", 0);"] \n]
+      set min_line $line
+    } elseif {[regexp {^\s*pin\("([^"]+)"\)} $line -> pin]} {
       set kind ""
       set pin_load ""
     } elseif {[regexp {^\s*capacitance : ([\d.]+);} $line -> pin_load]} {
@@ -203,23 +214,35 @@ if {$view eq "layout"} {
       if {$template ne "scalar"} {
         error "$pin has a $template $kind table in $model_file"
       }
-    } elseif {$kind eq "late" && [regexp {^\s*cell_(rise|fall)\(} $line -> rf]} {
+    } elseif {$kind eq "output" && [regexp {^\s*cell_(rise|fall)\(} $line -> rf]} {
       set loads {}
-    } elseif {$kind eq "late" && $rf ne "" && [regexp {index_1\("([^"]+)"\)} $line -> index]} {
+    } elseif {$kind eq "output" && $rf ne "" && [regexp {index_1\("([^"]+)"\)} $line -> index]} {
       set loads [lmap load [split $index ,] {string trim $load}]
-    } elseif {$kind ne "" && $rf ne "" && [regexp {^(\s*values\(")([^"]+)("\);)$} $line -> head old tail]} {
+    } elseif {$kind in {setup hold} && $rf ne "" && [regexp {^(\s*values\(")([^"]+)("\);)$} $line -> head old tail]} {
       set key "$pin $kind $rf"
       if {![dict exists $figures $key]} {
         error "$model_file has $kind $rf on $pin, which the block has no path for"
       }
-      set group [expr {$kind eq "late" ? "late" : "setup"}]
-      if {$kind eq "late"} {
-        set old [lmap value [split $old ,] {string trim $value}]
-        if {[llength $loads] < 2 || [llength $loads] != [llength $old]} {
-          error "$pin has a $rf clock to output table without its loads in $model_file"
-        }
-        if {$pin_load eq ""} {
-          error "$pin has no capacitance in $model_file"
+      set change [expr {abs([dict get $figures $key] - $old)}]
+      if {$change > [lindex [dict get $largest setup] 0]} {
+        dict set largest setup [list $change "$kind $rf on $pin"]
+      }
+      set line [format "%s%.5f%s" $head [dict get $figures $key] $tail]
+      set min_line $line
+      lappend replaced $key
+      set rf ""
+    } elseif {$kind eq "output" && $rf ne "" && [regexp {^(\s*values\(")([^"]+)("\);)$} $line -> head old tail]} {
+      set old [lmap value [split $old ,] {string trim $value}]
+      if {[llength $loads] < 2 || [llength $loads] != [llength $old]} {
+        error "$pin has a $rf clock to output table without its loads in $model_file"
+      }
+      if {$pin_load eq ""} {
+        error "$pin has no capacitance in $model_file"
+      }
+      foreach side {late early} {
+        set key "$pin $side $rf"
+        if {![dict exists $figures $key]} {
+          error "$model_file has a $rf clock to output arc on $pin, which the block has no $side path for"
         }
         set at_zero [expr {[dict get $unloaded $key] - [interpolate $loads $old $pin_load]}]
         set at_probe [expr {[dict get $figures $key] - [interpolate $loads $old [expr {$probe + $pin_load}]]}]
@@ -227,18 +250,21 @@ if {$view eq "layout"} {
           format %.5f [expr {$value + $at_zero + ($at_probe - $at_zero) * ($load - $pin_load) / $probe}]
         }]
         set change [expr {max(abs($at_zero), abs($at_probe))}]
-        set line $head[join $new ,]$tail
-      } else {
-        set change [expr {abs([dict get $figures $key] - $old)}]
-        set line [format "%s%.5f%s" $head [dict get $figures $key] $tail]
+        if {$change > [lindex [dict get $largest $side] 0]} {
+          dict set largest $side [list $change "$side $rf on $pin"]
+        }
+        dict set table $side $head[join $new ,]$tail
+        lappend replaced $key
       }
-      if {$change > [lindex [dict get $largest $group] 0]} {
-        dict set largest $group [list $change "$kind $rf on $pin"]
-      }
-      lappend replaced $key
+      set line [dict get $table late]
+      set min_line [dict get $table early]
       set rf ""
     }
     lappend lines $line
+    lappend min_lines $min_line
+  }
+  if {!$named} {
+    error "$model_file has no library line"
   }
   if {[lsort $supplies] ne {VDD VSS}} {
     error "$model_file has supply pins [lsort $supplies]"
@@ -252,9 +278,14 @@ if {$view eq "layout"} {
   if {[llength $left]} {
     error "[llength $left] block figures have no arc in $model_file: [lrange $left 0 4]"
   }
-  set channel [open $model_file w]
-  puts -nonewline $channel [join $lines \n]
-  close $channel
+  set min_file $handoff_dir/hayange_dpp_${view}_min.lib
+  foreach {file text} [list $model_file $lines $min_file $min_lines] {
+    set channel [open $file w]
+    puts -nonewline $channel [join $text \n]
+    close $channel
+  }
   puts [format "Model %s: %d arcs from the block, setup and hold changed by up to %.1f ps (%s), clock to output by up to %.1f ps (%s)" \
     $view [llength $replaced] {*}[dict get $largest setup] {*}[dict get $largest late]]
+  puts [format "Model %s min: early clock to output up to %.1f ps under write_timing_model (%s)" \
+    $view {*}[dict get $largest early]]
 }

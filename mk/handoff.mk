@@ -1,17 +1,31 @@
 # HAND-OFF VIEWS
-# The same rules write two sets: the frozen one from the signed-off database
-# and the ECO one from the ECO database, each into its flow folder's own
-# handoff folder, with its own stamps, logs and reports.
+# The same rules write three sets: the frozen one from the signed-off
+# database, the ECO one from the discard ECO database and the metal one from
+# the metal ECO database, each into its flow folder's own handoff folder,
+# with its own stamps, logs and reports.
 ECO_FLOW_DIR ?= build/eco/flow
+# mk/metal_eco.mk is read after this file, while the sets below are made as
+# this file is read, so the metal folder is named here as well.
+METAL_FLOW_DIR ?= build/metal_eco/flow
 HANDOFF_TIME = /usr/bin/time -f "$(2): %e s, %M kB peak" -o $(1)/$(2).time
 
-.PHONY: handoff handoff-frozen handoff-eco
+.PHONY: handoff handoff-frozen handoff-eco handoff-metal
 
-handoff: handoff-frozen handoff-eco
+handoff: handoff-frozen handoff-eco handoff-metal
+
+# $(1) corner, $(2) database, $(3) flow folder
+define handoff_model
+$(3)/handoff/hayange_dpp_$(1).lib $(3)/handoff/hayange_dpp_$(1)_min.lib &: $(3)/stamps/handoff_model
+	$$(call HANDOFF_TIME,$(3)/logs,handoff_$(1)) env VIEW=$(1) DB=$(2) HANDOFF_DIR=$(3)/handoff \
+	  $(OPENROAD) flow/handoff.tcl > $(3)/logs/handoff_$(1).log
+	@grep -E '^Model' $(3)/logs/handoff_$(1).log
+	@cat $(3)/logs/handoff_$(1).time
+endef
 
 # $(1) set, $(2) database, $(3) GDS, $(4) flow folder
 define handoff_set
-handoff-$(1): $(addprefix $(4)/handoff/hayange_dpp,.lef .v .spef .gds _func.sdc _shift.sdc _slow.lib _fast.lib) \
+handoff-$(1): $(addprefix $(4)/handoff/hayange_dpp,.lef .v .spef .gds _func.sdc _shift.sdc _slow.lib _fast.lib \
+    _slow_min.lib _fast_min.lib) \
   $(4)/reports/handoff_check_slow.rpt $(4)/reports/handoff_check_fast.rpt
 
 # STAMPS
@@ -32,7 +46,8 @@ $(4)/stamps/handoff_gds: $(3) FORCE
 	$$(call stamp,$(3))
 
 $(4)/stamps/handoff_check: $(2) $(addprefix $(4)/handoff/,hayange_dpp.lef hayange_dpp.v hayange_dpp.spef \
-    hayange_dpp_func.sdc timing_model_func.sdc hayange_dpp_slow.lib hayange_dpp_fast.lib) FORCE
+    hayange_dpp_func.sdc timing_model_func.sdc hayange_dpp_slow.lib hayange_dpp_fast.lib hayange_dpp_slow_min.lib \
+    hayange_dpp_fast_min.lib) FORCE
 	@mkdir -p $$(@D)
 	$$(call stamp,$$(filter-out FORCE,$$^) scripts/check_views.tcl scripts/port_timing.tcl scripts/check_items.tcl flow/corners.tcl $(FLOW_COMMON))
 
@@ -57,12 +72,9 @@ $(addprefix $(4)/handoff/,hayange_dpp_func.sdc hayange_dpp_shift.sdc timing_mode
 
 # TIMING MODELS
 # Each corner is written in a session that reads that corner alone, since
-# with both read the fast model gets the slow clock to output.
-$(addprefix $(4)/handoff/hayange_dpp_,slow.lib fast.lib): $(4)/handoff/hayange_dpp_%.lib: $(4)/stamps/handoff_model
-	$$(call HANDOFF_TIME,$(4)/logs,handoff_$$*) env VIEW=$$* DB=$(2) HANDOFF_DIR=$(4)/handoff \
-	  $(OPENROAD) flow/handoff.tcl > $(4)/logs/handoff_$$*.log
-	@grep -E '^Model' $(4)/logs/handoff_$$*.log
-	@cat $(4)/logs/handoff_$$*.time
+# with both read the fast model gets the slow clock to output. The session
+# writes the corner's max and min models together.
+$$(foreach corner,slow fast,$$(eval $$(call handoff_model,$$(corner),$(2),$(4))))
 
 $(4)/handoff/hayange_dpp.gds: $(4)/stamps/handoff_gds
 	@mkdir -p $(4)/handoff
@@ -79,7 +91,7 @@ $(addprefix $(4)/reports/handoff_check_,slow.rpt fast.rpt): $(4)/reports/handoff
 	env PART=views CORNER=$$* HANDOFF_DIR=$(4)/handoff FIGURES=$(4)/reports/handoff_flat_$$*.txt \
 	  $(OPENROAD) scripts/check_views.tcl > $(4)/logs/handoff_check_$$*_views.log || \
 	  { grep -E '^(FAIL|VIEWS)' $(4)/logs/handoff_check_$$*_views.log; exit 1; }
-	grep -hE '^(PASS|FAIL|NOTE|FLAT|VIEWS)' $(4)/logs/handoff_check_$$*_flat.log $(4)/logs/handoff_check_$$*_views.log | tee $$@.new
+	grep -hE '^(PASS|FAIL|FLAT|VIEWS)' $(4)/logs/handoff_check_$$*_flat.log $(4)/logs/handoff_check_$$*_views.log | tee $$@.new
 	@mv $$@.new $$@
 endef
 
@@ -88,4 +100,7 @@ $(eval $(call handoff_set,frozen,$(FLOW_DIR)/7_fix.odb,$(FLOW_DIR)/7_final.gds,$
 # two sets would be one.
 ifneq ($(abspath $(ECO_FLOW_DIR)),$(abspath $(FLOW_DIR)))
 $(eval $(call handoff_set,eco,$(ECO_FLOW_DIR)/8_eco.odb,$(ECO_FLOW_DIR)/8_eco.gds,$(ECO_FLOW_DIR)))
+endif
+ifneq ($(abspath $(METAL_FLOW_DIR)),$(abspath $(FLOW_DIR)))
+$(eval $(call handoff_set,metal,$(METAL_FLOW_DIR)/9_metal.odb,$(METAL_FLOW_DIR)/9_metal.gds,$(METAL_FLOW_DIR)))
 endif

@@ -7,12 +7,13 @@ set views $::env(HANDOFF_DIR)
 set figures_file $::env(FIGURES)
 set platform $::env(FLOW_HOME)/platforms/asap7
 
-# The model's arcs must agree with the flat block within 1 ps. Its setup and
-# hold values are the block's own figures, and its clock to output tables
-# are fitted to the block with no outside load and at 11.52 fF, so what is
-# left is their curvature between those loads, 0.6 ps at most at 4 and
-# 10 fF on the signed-off database. One ps is under a quarter of the block's
-# least hold slack (4.4 ps at FF).
+# The models' arcs must agree with the flat block within 1 ps, the early
+# arcs with its earliest port paths and the late arcs with its latest. The
+# setup and hold values are the block's own figures, and both sets of clock
+# to output tables are fitted to the block with no outside load and at
+# 11.52 fF, so what is left is their curvature between those loads, 0.7 ps
+# at most at 4 and 10 fF on the release 1.0 database. One ps is under an
+# eighth of the block's least hold slack (8.3 ps at FF).
 set tolerance 1.0
 
 # SDC LINES
@@ -185,35 +186,54 @@ proc views {} {
   result "abstract M7 stripes" [expr {[llength $stripes] && ![llength $inside]}] \
     "[llength $stripes] stripes in the database, $on_m7 M7 obstructions, [llength $inside] inside a stripe [lrange $inside 0 2]"
 
-  # LIBERTY MODEL
-  read_liberty $views/hayange_dpp_$corner.lib
-  set cell [sta::find_liberty_cell hayange_dpp]
-  if {$cell eq "NULL"} {
-    error "$views/hayange_dpp_$corner.lib has no cell hayange_dpp"
+  # LIBERTY MODELS
+  # The top reads the max model for setup and the min model for hold. Without
+  # a min model it would read hold from the max one, so the check does the
+  # same and the early arcs show what that costs.
+  set max_file $views/hayange_dpp_$corner.lib
+  set min_file $views/hayange_dpp_${corner}_min.lib
+  read_liberty -max $max_file
+  set models [list max $max_file hayange_dpp_$corner]
+  if {[file exists $min_file]} {
+    read_liberty -min $min_file
+    lappend models min $min_file hayange_dpp_${corner}_min
+  } else {
+    result "Liberty min model" 0 "no [file tail $min_file], hold is read from [file tail $max_file]"
+    read_liberty -min $max_file
   }
-  set lib_pins {}
-  set lib_supplies {}
-  set iterator [$cell liberty_port_iterator]
-  while {[$iterator has_next]} {
-    set port [$iterator next]
-    if {[$port is_pwr_gnd]} {
-      lappend lib_supplies [$port name]
-      continue
+  foreach {side file library_name} $models {
+    set library [sta::find_liberty $library_name]
+    if {$library eq "NULL"} {
+      error "$file has no library $library_name"
     }
-    if {[$port is_bus]} {
-      set members [$port member_iterator]
-      while {[$members has_next]} {
-        set member [$members next]
-        dict set lib_pins [$member name] [sta::liberty_port_direction $member]
+    set cell [$library find_liberty_cell hayange_dpp]
+    if {$cell eq "NULL"} {
+      error "$file has no cell hayange_dpp"
+    }
+    set lib_pins {}
+    set lib_supplies {}
+    set iterator [$cell liberty_port_iterator]
+    while {[$iterator has_next]} {
+      set port [$iterator next]
+      if {[$port is_pwr_gnd]} {
+        lappend lib_supplies [$port name]
+        continue
       }
-      $members finish
-    } else {
-      dict set lib_pins [$port name] [sta::liberty_port_direction $port]
+      if {[$port is_bus]} {
+        set members [$port member_iterator]
+        while {[$members has_next]} {
+          set member [$members next]
+          dict set lib_pins [$member name] [sta::liberty_port_direction $member]
+        }
+        $members finish
+      } else {
+        dict set lib_pins [$port name] [sta::liberty_port_direction $port]
+      }
     }
+    $iterator finish
+    compare_pins "Liberty $side pins" $ports $lib_pins
+    result "Liberty $side supplies" [expr {[lsort $lib_supplies] eq {VDD VSS}}] "supply pins [lsort $lib_supplies]"
   }
-  $iterator finish
-  compare_pins "Liberty pins" $ports $lib_pins
-  result "Liberty supplies" [expr {[lsort $lib_supplies] eq {VDD VSS}}] "supply pins [lsort $lib_supplies]"
 
   # TOP
   # The block is placed alone in a top with the same ports, linked through
@@ -261,13 +281,12 @@ proc views {} {
   set model [port_figures]
 
   # ARCS
-  # Each port is held to its flat figures bit by bit, and a bus is reported
-  # by its worst bit.
+  # Each port is held to its flat figures bit by bit, early and late, and a
+  # bus is reported by its worst bit.
   set worst {}
   set missing {}
   dict for {key value} $flat {
     lassign $key name kind rf
-    if {$kind eq "early"} continue
     if {![dict exists $model $key]} {
       lappend missing "$kind $rf on $name"
       continue
@@ -280,7 +299,7 @@ proc views {} {
   }
   set extra {}
   dict for {key value} $model {
-    if {[lindex $key 1] ne "early" && ![dict exists $flat $key]} {
+    if {![dict exists $flat $key]} {
       lappend extra "[lindex $key 1] [lindex $key 2] on [lindex $key 0]"
     }
   }
@@ -292,27 +311,6 @@ proc views {} {
     lassign [dict get $worst $group] difference name rf model_value flat_value
     result $group [expr {abs($difference) <= $tolerance}] \
       [format "%s %s, model %.1f ps, flat %.1f ps, %+.1f ps" $name $rf $model_value $flat_value $difference]
-  }
-
-  # HOLD AT THE TOP
-  # The model has one clock to output table for each edge, written from the
-  # latest path, and the top reads its earliest arrival from the same table.
-  # Where the block's earliest path is shorter, hold at the top is met by
-  # that much less than it shows.
-  set gaps {}
-  dict for {key value} $flat {
-    lassign $key name kind rf
-    if {$kind ne "early" || ![dict exists $model $key]} continue
-    set gap [expr {[dict get $model $key] - $value}]
-    set group [regsub {\[\d+\]$} $name {}]
-    if {![dict exists $gaps $group] || $gap > [lindex [dict get $gaps $group] 0]} {
-      dict set gaps $group [list $gap $name $rf [dict get $model $key] $value]
-    }
-  }
-  foreach group [lsort [dict keys $gaps]] {
-    lassign [dict get $gaps $group] gap name rf model_value flat_value
-    puts [format "NOTE early %-20s %s %s, model %.1f ps, flat %.1f ps, hold at the top %.1f ps short" \
-      $group $name $rf $model_value $flat_value [expr {max(0.0, $gap)}]]
   }
 }
 

@@ -87,8 +87,10 @@ Closed:
 - The bench at `RASTER_WIDTH` = 8 (`make bench-raster8`, 8 raster cycles per
   bin) and a check that the input register's clock gate stays closed without
   an accepted word (`make gate-check`), both in CI.
-- Hand-off views for both databases with a check that reads them back
-  (`make handoff`, `doc/integration.rst`).
+- Hand-off views for each database, with a max timing model for setup and a
+  min model for hold at each corner, and a check that reads them back
+  against the flat block (`make handoff`, `doc/integration.rst`,
+  `runs/handoff_early_arcs.rst`).
 
 Open:
 - One control mutant still survives in sign-off's count: the input
@@ -97,10 +99,6 @@ Open:
   the bench, which may not look inside the design, cannot catch it.
   `make gate-check` catches it with a bound assertion and is seen to fail on
   that mutant.
-- The timing models carry one clock-to-output table per edge, from the
-  latest path, so a top's hold check against them is optimistic, by up to
-  162.6 ps (frozen) and 241.6 ps (ECO) at SS on `verdict_valid`.
-  `doc/integration.rst` gives the margin to add at the receiving registers.
 - Sign-off adds the locked macro powers to the macros' Liberty power, so
   each score bank is charged 5.7 mW against the 1.0 mW the requirements
   assume. The IR figure is pessimistic there; no row is pending for it.
