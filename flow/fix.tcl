@@ -26,12 +26,21 @@ foreach corner $corners {
 }
 report_stage 7_fix_before
 
+# SPARE TIE NETS
+# Placement named each spare group's tie net after its tie cell, which a
+# Verilog netlist cannot hold, so the nets take names of their own.
+set block [ord::get_db_block]
+foreach net [$block getNets] {
+  if {[regexp {^spare_(\d+)_tie$} [$net getName] -> group]} {
+    $net rename spare_${group}_low
+  }
+}
+
 # HOLD REPAIR
 # Delay cells go in where a hold path is short at either corner. Cells that
 # were placed before are locked, so that only new and resized cells move in
 # legalisation.
 remove_fillers
-set block [ord::get_db_block]
 set before [snapshot_nets $block]
 set placed {}
 foreach inst [$block getInsts] {
@@ -40,6 +49,31 @@ foreach inst [$block getInsts] {
   }
 }
 global_route -start_incremental
+
+# SCAN INPUT BUFFERS
+# A scan input whose chain starts at a flop, with no hold buffer between,
+# gets a port buffer like every other input.
+set buffer_master [[ord::get_db] findMaster BUFx2_ASAP7_75t_L]
+set core [$block getCoreArea]
+foreach bterm [$block getBTerms] {
+  if {![regexp {^scan_in\[(\d+)\]$} [$bterm getName] -> chain]} continue
+  set net [$bterm getNet]
+  set loads [$net getITerms]
+  if {[llength $loads] == 1 && [string match BUF* [[[lindex $loads 0] getInst] getMaster] getName]]} continue
+  set buffer [odb::dbInst_create $block $buffer_master scan_in_buffer_$chain]
+  set inner [odb::dbNet_create $block scan_in_buffered_$chain]
+  foreach iterm $loads {
+    $iterm disconnect
+    $iterm connect $inner
+  }
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm Y] connect $inner
+  set box [$bterm getBBox]
+  $buffer setLocation [expr {([$box xMin] + [$box xMax]) / 2}] [$core yMin]
+  $buffer setPlacementStatus PLACED
+  puts "Scan input buffer: [$bterm getName]"
+}
+
 unset_dont_use $delay_cells
 repair_timing -hold -hold_margin 6 -setup_margin 10 -verbose
 set_dont_use $delay_cells

@@ -210,7 +210,7 @@ proc group_cells {group} {
 
 proc is_free {inst} {
   if {[string match SDFH* [[$inst getMaster] getName]]} {
-    return [string match spare_*_tie [[pin_net $inst D] getName]]
+    return [string match spare_*_low [[pin_net $inst D] getName]]
   }
   foreach iterm [$inst getITerms] {
     if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
