@@ -59,7 +59,7 @@ foreach bterm [$block getBTerms] {
   if {![regexp {^scan_in\[(\d+)\]$} [$bterm getName] -> chain]} continue
   set net [$bterm getNet]
   set loads [$net getITerms]
-  if {[llength $loads] == 1 && [string match BUF* [[[lindex $loads 0] getInst] getMaster] getName]]} continue
+  if {[llength $loads] == 1 && [string match BUF* [[[[lindex $loads 0] getInst] getMaster] getName]]} continue
   set buffer [odb::dbInst_create $block $buffer_master scan_in_buffer_$chain]
   set inner [odb::dbNet_create $block scan_in_buffered_$chain]
   foreach iterm $loads {
