@@ -350,7 +350,11 @@ if {[info exists ::env(DRY)]} {
 }
 
 # REROUTE
-# Only the nets whose pins changed, and any held net over a used spare's
-# pins, are routed again, on M2 to M4, and the fill stays.
+# Only the nets whose pins changed are routed again, and the fill stays.
+# Freeing the held nets over the used spares' pins took up eight clock nets,
+# so the spares' pins are left to the router's own access and to the rounds
+# that free the nets its check names. With the signal layers narrowed to
+# M2-M4 the router stopped on the clock root, whose port is on M5
+# (DRT-0415), so the stage's layers stand.
 reroute_changed $block $start_pins $report_dir/9_metal $metal_dir/9_metal.odb \
-  [dict create env {SIGNAL_LAYERS=M2-M4 KEEP_FILL=1} cells $used]
+  [dict create env {KEEP_FILL=1}]

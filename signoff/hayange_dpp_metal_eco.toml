@@ -124,9 +124,9 @@ max = 0
 
 # Fourteen nets change pins: six new ones, the two groups' tie nets, and six
 # tapped or fed nets (opcode[0], the opcode decode, packet_count[0], the
-# spare flop's output, the keep term and map-valid). The held-net reroute
-# also frees the held nets over the seven used cells' pins, at most three
-# each, which allows 35 in all.
+# spare flop's output, the keep term and map-valid). Each of up to three
+# routing rounds may add the held nets that the router's check names near the
+# seven used cells, about three a cell, which allows 35 in all.
 [[goal]]
 figure = "nets_rerouted"
 max = 35
