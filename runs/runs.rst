@@ -35,6 +35,10 @@ Run RTL          Stage      WNS (ps)   TNS (ps)   Hold (ps)  Overflow DRC   Area
     ECO          ECO        +11.0      0          +8.3 FF    0        0     23,309     ``signoff_run10``
 11  44bca3e      hold fix   +12.9      0          +8.3 FF    0        0     23,305     ``signoff_run10``
     ECO          ECO        +11.0      0          +8.3 FF    0        0     23,309     ``signoff_run10``
+12  44bca3e      hold fix   +12.3      0          +5.3 FF    0        0     23,375     ``spares``
+    spares
+    ECO          ECO        +12.4      0          +5.5 FF    0        0     23,379     ``spares``
+    NO_CULL      metal ECO  @MW@       0          @MH@       0        @MD@ @MA@     ``metal_eco``
 === ============ ========== ========== ========== ========== ======== ===== ========== ========================
 
 Runs 1 and 2 were made on working copies of the raster between the first
@@ -43,6 +47,12 @@ area is the standard-cell and macro area that ``report_design_area`` gives,
 over a core of 44,546 µm².
 
 The sizing runs for ``RASTER_WIDTH`` are in ``raster_width.rst``.
+
+Run 12 is ``make gds`` and ``make eco``, ``make metal`` on commit 5aaaecf from
+an empty build folder on a new machine, with 40 spare groups in the base,
+and ``signoff run --record`` on each level. It has a third row, the NO_CULL
+metal ECO on the discard database. Its records are ``spares.rst``,
+``metal_eco.rst``, ``paths_run12.rst`` and ``handoff_early_arcs.rst``.
 
 From run 9 on, each run has two rows: the frozen database and the discard
 ECO built on it (RTL 44bca3e with ``eco/rtl.patch``). Run 9's ECO row failed

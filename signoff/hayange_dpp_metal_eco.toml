@@ -104,6 +104,9 @@ reason = "bits 175:173 of the tiler word are reserved"
 [frozen]
 start = "build/eco/flow/8_eco.odb"
 keep = ["ports", "pins", "pin_order", "outline", "clock_tree", "placement", "base_layers"]
+# The fourteen rerouted nets of run 12 use M1 to M6 and their vias, so V6
+# and everything above it must be as they were.
+layers = ["V6", "M7", "V7", "M8", "V8", "M9"]
 reason = "a metal-only change: the spare cells take the new logic, and only the nets whose pins changed are routed again"
 
 [[goal]]

@@ -16,7 +16,46 @@ The picture is the ECO database of run 10 (the frozen one is
 north row, the depth macros in the south row, the logic band between them,
 and the 15 M7 bus stripes kept free.
 
-## Targets and results
+## Release 1.1 (run 12)
+
+Release 1.1 adds three things to the block. The frozen database gets 40
+groups of spare cells in its base layers (`flow/spares.tcl`,
+`doc/plan.rst` section Spare cells, `runs/spares.rst`). The late change
+NO_CULL (bit 4 of TEST_BEGIN) is a third level, `hayange_dpp_metal_eco`,
+made from those spares in metal alone on the discard ECO's routed
+database (`eco/no_cull/`, `flow/metal_eco.tcl`, `runs/metal_eco.rst`). And
+the timing models get a min Liberty per corner that a top reads with
+`read_liberty -min` for hold (`doc/integration.rst`,
+`runs/handoff_early_arcs.rst`).
+
+Every figure of this table is from run 12: the flow of commit 5aaaecf
+(`flow/metal_eco.tcl` of commit 45ee1bd) built from an empty build folder
+on this machine, and `signoff run --record` on each level. The RTL is
+commit 44bca3e's, with `eco/*.patch` at the ECO level and
+`eco/no_cull/*.patch` as well at the metal level.
+
+| Target | Limit | Frozen (`hayange_dpp`) | Discard ECO (`hayange_dpp_eco`) | NO_CULL (`hayange_dpp_metal_eco`) |
+|---|---|---|---|---|
+| Whole sign-off run, `--record` | SIGNOFF PASS | PASS, 28 checks | PASS, 29 checks | not yet measured |
+| `signoff run --release` | PASS | not yet run to the end | not yet run to the end | not yet run to the end |
+| Own checks (scan shift, reset, SLVT, floorplan, M7, clock) | pass | pass | pass | not yet measured |
+| Setup at SS, func | at least 0 at 1176 ps | +12.3 ps | +12.4 ps | not yet measured |
+| Hold at SS, TT, FF | at least 0 | +9.8, +7.5, +5.3 ps | +10.2, +7.7, +5.5 ps | not yet measured |
+| Static IR drop, worst rail | at most 3% | 2.49% (17.4 mV) | 2.47% (17.3 mV) | not yet measured |
+| DRC | no rule beyond a stock block's | none | none | not yet measured |
+| Cells | about 50,000 estimated | 41,945 synthesized and 520 spares, 41,203 placed | 42,599 synthesized, 41,246 placed | not yet measured |
+| Utilization | | 53.2% | 53.2% | not yet measured |
+| Cells added / removed / moved / resized | ECO: at most 80 added; metal: 0 each | | 48 / 5 / 0 / 0 | not yet measured |
+| Nets rerouted | ECO at most 300, metal at most 35 | | 106 | not yet measured |
+| Scan chains | 8, shift test passes | 472 to 473 flops | 472 to 474 flops | not yet measured |
+| Power at the workload | | 102.4 mW | 101.8 mW | not yet measured |
+| Mutants, all and control | 85% and 70% | 100%, 95% | 100%, 95% | not yet measured |
+
+Release 1.0 stays the released version until release 1.1 passes
+`signoff run --release` at all three levels, and commit 66734a1 still
+builds it.
+
+## Release 1.0 targets and results (run 10)
 
 Two databases are signed off at the same locked limits: the frozen one
 (`hayange_dpp`, RTL of commit 44bca3e) and the discard ECO built on it
@@ -91,6 +130,16 @@ Closed:
   min model for hold at each corner, and a check that reads them back
   against the flat block (`make handoff`, `doc/integration.rst`,
   `runs/handoff_early_arcs.rst`).
+- Spare cells in the base: 40 groups, 520 cells beside the 41,945
+  functional ones, placed after global placement by `flow/spares.tcl` and
+  re-signed on run 12 (`runs/spares.rst`). The discard ECO was rebuilt on
+  the new base unchanged and uses no spare.
+- The NO_CULL metal ECO (`eco/no_cull/`, `flow/metal_eco.tcl`,
+  `runs/metal_eco.rst`): seven spare cells, no cell added, removed, moved or
+  resized, fill kept, fourteen nets rerouted. The NO_CULL case in
+  `tests/cases/no_cull.sv` fails on the discard RTL
+  (`make metal-case-discard`) and passes in the metal level's bench
+  (`make metal-bench`), both in CI.
 
 Open:
 - One control mutant still survives in sign-off's count: the input
@@ -137,22 +186,34 @@ make ci
 It runs the sign-off checks `lock`, `design`, `bench` and `coverage` of the
 frozen level and the mutants, the bench at `RASTER_WIDTH` = 8, the clock-gate
 check, the ECO level's bench and coverage, the DISCARD case on the frozen
-RTL, the four-state reset run in Icarus, the flow through placement with
-its floorplan check, and the early sign-off runs of both levels. The flow
+RTL, the metal level's bench and coverage, the NO_CULL case on the discard
+RTL, the four-state reset run in Icarus, the flow through placement (with
+the spares) and its floorplan check, and the early sign-off runs of the
+three levels. Both ECO syntheses run beside the benches, so CI took 22.7
+minutes from a clean clone with an empty HOME at commit 8f905a5, with a
+place-and-route run on the same machine. The flow
 stops on an unconstrained endpoint, a constraint that matches nothing, an
 illegal macro or an unconnected supply.
 
-`make signoff` builds the frozen database to the GDS, builds the ECO on it
-(`make eco`), runs `signoff run` on `signoff/hayange_dpp.toml` and
-`signoff/hayange_dpp_eco.toml` side by side and then
-`scripts/signoff_checks.sh` on both databases. From a clean checkout it
-takes about 100 minutes on 15 cores. A failing own check is open when
+`make signoff` builds the frozen database to the GDS, builds the discard
+ECO on it (`make eco`) and the NO_CULL metal ECO on that (`make metal`),
+runs `signoff run` on `signoff/hayange_dpp.toml`,
+`signoff/hayange_dpp_eco.toml` and `signoff/hayange_dpp_metal_eco.toml`
+side by side and then `scripts/signoff_checks.sh` on the three databases.
+From an empty build folder the flow took about three hours on 15 cores in
+run 12, and each sign-off run about 35 minutes. A plain `make signoff`
+reports one check more per level than a run with
+`SIGNOFF_FLAGS=--record`, because the record check then runs: a clean
+checkout of commit 84e0a42 gives 29 and 30 passed, where run 10 (with
+`--record`) gave 28 and 29, and run 12 (with `--record`) gave the counts in
+the table above. A failing own check is open when
 `signoff/pending` lists it under its name, and fails the target otherwise.
-`make handoff` writes the views of both databases and checks them.
+`make handoff` writes the views of the three databases and checks them.
 
 Single stages are `make synth`, `floorplan`, `pdn`, `place`, `scan`, `cts`,
-`route`, `fix`, `gds`, `eco`, `handoff`, and the checks `check-floorplan`,
-`bench`, `mutants`, `reset-x`, `early`, `early-eco` and `own-checks`. Each
+`route`, `fix`, `gds`, `eco`, `metal`, `handoff`, and the checks
+`check-floorplan`, `bench`, `mutants`, `reset-x`, `early`, `early-eco`,
+`early-metal`, `metal-bench`, `metal-case-discard` and `own-checks`. Each
 stage runs at 8 threads and is redone only when the content of its inputs
 changes. Build products go to `build/`.
 
@@ -168,9 +229,10 @@ Tools needed, all used where they are installed:
 | Path | Contents |
 |---|---|
 | `rtl/` | SystemVerilog, one module per file (frozen) |
-| `eco/` | the discard ECO as patches to the RTL, bench and model |
+| `eco/` | the discard ECO as patches to the RTL, bench and model, and NO_CULL in `eco/no_cull/` |
 | `tb/` | reference model and top-level testbench |
-| `tests/cases/` | the DISCARD case |
+| `tests/cases/` | the DISCARD and NO_CULL cases |
+| `tests/handoff_top/` | a test top that reads the timing models for setup and hold |
 | `tests/bench/` | bench runner, the width-8 build and the clock-gate check |
 | `tests/models/` | behavioural models of the three SRAM macros |
 | `tests/reset_x/` | four-state reset run in Icarus |
@@ -179,6 +241,6 @@ Tools needed, all used where they are installed:
 | `flow/` | Yosys and OpenROAD scripts, one per stage, the ECO and the hand-off views |
 | `mk/` | make rules of the ECO, the benches outside sign-off and the hand-off |
 | `scripts/` | outline sizing, the held-net reroute and the project's own checks |
-| `signoff/` | sign-off configurations of both levels and their locked limits |
+| `signoff/` | sign-off configurations of the three levels and their locked limits |
 | `doc/` | specification, plan, review table and integration notes |
 | `runs/` | table of runs, run records and the layout pictures |
