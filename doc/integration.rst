@@ -218,7 +218,13 @@ FF     0.3 ps (``scan_out[3]`` rise) 0.4 ps (``scan_out[3]`` rise)
 ====== ============================= =============================
 
 The setup and hold values agreed within 0.05 ps. The late arcs match those of
-run 10, and the ECO set has not yet been checked with early arcs.
+run 10.
+
+In run 12 ``make handoff`` wrote the three sets from the spare base, the
+discard ECO and the NO_CULL metal ECO, and every view check passed at SS and
+FF with no failing item. The largest differences of the output groups were
+0.3 ps for early arcs and 0.4 ps for late ones at SS, and 0.2 and 0.3 ps at
+FF, the same in all three sets.
 
 Hold at the top
 ~~~~~~~~~~~~~~~

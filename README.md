@@ -9,10 +9,11 @@ block. In the test pass the tiler replays the stream, and every pair gets a
 32-bit verdict (primitive ID, bin, cull) for the parameter-buffer writer. It
 is one flat ASAP7 block at 850 MHz with twenty SRAM macros.
 
-![Routed layout of the ECO database](runs/hayange_dpp_eco_routed.png)
+![Routed layout of the NO_CULL metal ECO database](runs/hayange_dpp_metal_eco_routed.png)
 
-The picture is the ECO database of run 10 (the frozen one is
-`runs/hayange_dpp_routed.png`): the score banks and occluder macros in the
+The picture is the NO_CULL metal ECO database of run 12 (the frozen and
+discard ones are `runs/hayange_dpp_routed.png` and
+`runs/hayange_dpp_eco_routed.png`): the score banks and occluder macros in the
 north row, the depth macros in the south row, the logic band between them,
 and the 15 M7 bus stripes kept free.
 
