@@ -90,4 +90,19 @@ the discard and the metal database.
 Sign-off
 --------
 
-@SIGNOFF@
+``signoff run --record`` on ``signoff/hayange_dpp_metal_eco.toml`` gave
+SIGNOFF PASS with 29 checks: equivalence of the routed netlist with the
+resynthesized NO_CULL RTL and with the RTL itself, the bench on the gate
+netlist, ``[frozen]`` (7 of 7 items: ports, pins, pin order, outline, clock
+tree, placement and base layers) and the goals (cells added, removed, moved
+and resized 0, nets rerouted 14 against at most 35). Setup
+at SS is +12.4 ps, hold at SS, TT and FF
++9.8, +7.3 and +5.2 ps, IR 2.46%, no DRC beyond a stock
+block. The own checks passed, with the shift test through the eight chains
+(472 to 474 flops) and the new register in its chain.
+
+That run read the configuration before ``layers`` was added to
+``[frozen]``. The frozen check with ``layers = ["V6", "M7", "V7", "M8",
+"V8", "M9"]`` was then run on its own (``--only frozen,goals``) and passed
+13 of 13 items; its goals check reported only the five figures that such a
+run measures. The ``--release`` run is in ``runs/release.rst``.

@@ -38,7 +38,7 @@ Run RTL          Stage      WNS (ps)   TNS (ps)   Hold (ps)  Overflow DRC   Area
 12  44bca3e      hold fix   +12.3      0          +5.3 FF    0        0     23,375     ``spares``
     spares
     ECO          ECO        +12.4      0          +5.5 FF    0        0     23,379     ``spares``
-    NO_CULL      metal ECO  @MW@       0          @MH@       0        @MD@ @MA@     ``metal_eco``
+    NO_CULL      metal ECO  +12.4      0          +5.2 FF    0        0     23,379     ``metal_eco``
 === ============ ========== ========== ========== ========== ======== ===== ========== ========================
 
 Runs 1 and 2 were made on working copies of the raster between the first

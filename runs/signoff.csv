@@ -33,3 +33,20 @@ hayange_dpp_eco,setup_slack_ns,0.012406
 hayange_dpp_eco,synth_cells,42599
 hayange_dpp_eco,timed_endpoints,22731
 hayange_dpp_eco,wire_length_um,274975
+hayange_dpp_metal_eco,bench_build_rate_pct,100
+hayange_dpp_metal_eco,bench_raster_cycles_per_bin,4
+hayange_dpp_metal_eco,bench_test_rate_pct,100
+hayange_dpp_metal_eco,bench_verdict_latency_cycles,5
+hayange_dpp_metal_eco,cell_area_um2,5401.76
+hayange_dpp_metal_eco,core_area_um2,44546.6
+hayange_dpp_metal_eco,die_area_um2,46441.5
+hayange_dpp_metal_eco,excepted_endpoints,4
+hayange_dpp_metal_eco,exceptions,5
+hayange_dpp_metal_eco,hold_slack_ns,0.00517
+hayange_dpp_metal_eco,max_delays_ns,0.5
+hayange_dpp_metal_eco,period_ns,1.176
+hayange_dpp_metal_eco,power_mw,100.919
+hayange_dpp_metal_eco,setup_slack_ns,0.012406
+hayange_dpp_metal_eco,synth_cells,42413
+hayange_dpp_metal_eco,timed_endpoints,22733
+hayange_dpp_metal_eco,wire_length_um,275103

@@ -37,20 +37,20 @@ commit 44bca3e's, with `eco/*.patch` at the ECO level and
 
 | Target | Limit | Frozen (`hayange_dpp`) | Discard ECO (`hayange_dpp_eco`) | NO_CULL (`hayange_dpp_metal_eco`) |
 |---|---|---|---|---|
-| Whole sign-off run, `--record` | SIGNOFF PASS | PASS, 28 checks | PASS, 29 checks | not yet measured |
-| `signoff run --release` | PASS | not yet run to the end | not yet run to the end | not yet run to the end |
-| Own checks (scan shift, reset, SLVT, floorplan, M7, clock) | pass | pass | pass | not yet measured |
-| Setup at SS, func | at least 0 at 1176 ps | +12.3 ps | +12.4 ps | not yet measured |
-| Hold at SS, TT, FF | at least 0 | +9.8, +7.5, +5.3 ps | +10.2, +7.7, +5.5 ps | not yet measured |
-| Static IR drop, worst rail | at most 3% | 2.49% (17.4 mV) | 2.47% (17.3 mV) | not yet measured |
-| DRC | no rule beyond a stock block's | none | none | not yet measured |
-| Cells | about 50,000 estimated | 41,945 synthesized and 520 spares, 41,203 placed | 42,599 synthesized, 41,246 placed | not yet measured |
-| Utilization | | 53.2% | 53.2% | not yet measured |
-| Cells added / removed / moved / resized | ECO: at most 80 added; metal: 0 each | | 48 / 5 / 0 / 0 | not yet measured |
-| Nets rerouted | ECO at most 300, metal at most 35 | | 106 | not yet measured |
-| Scan chains | 8, shift test passes | 472 to 473 flops | 472 to 474 flops | not yet measured |
-| Power at the workload | | 102.4 mW | 101.8 mW | not yet measured |
-| Mutants, all and control | 85% and 70% | 100%, 95% | 100%, 95% | not yet measured |
+| Whole sign-off run, `--record` | SIGNOFF PASS | PASS, 28 checks | PASS, 29 checks | PASS, 29 checks |
+| `signoff run --release` | PASS | PASS, 29 checks | not finished in the session | not finished in the session |
+| Own checks (scan shift, reset, SLVT, floorplan, M7, clock) | pass | pass | pass | pass |
+| Setup at SS, func | at least 0 at 1176 ps | +12.3 ps | +12.4 ps | +12.4 ps |
+| Hold at SS, TT, FF | at least 0 | +9.8, +7.5, +5.3 ps | +10.2, +7.7, +5.5 ps | +9.8, +7.3, +5.2 ps |
+| Static IR drop, worst rail | at most 3% | 2.49% (17.4 mV) | 2.47% (17.3 mV) | 2.46% (17.2 mV) |
+| DRC | no rule beyond a stock block's | none | none | none |
+| Cells | about 50,000 estimated | 41,945 synthesized and 520 spares, 41,203 placed | 42,599 synthesized, 41,246 placed | 42,413 synthesized (resynthesis for equivalence only), 41,246 placed |
+| Utilization | | 53.2% | 53.2% | 53.2% |
+| Cells added / removed / moved / resized | ECO: at most 80 added; metal: 0 each | | 48 / 5 / 0 / 0 | 0 / 0 / 0 / 0 |
+| Nets rerouted | ECO at most 300, metal at most 35 | | 106 | 14 |
+| Scan chains | 8, shift test passes | 472 to 473 flops | 472 to 474 flops | 472 to 474 flops |
+| Power at the workload | | 102.4 mW | 101.8 mW | 100.9 mW |
+| Mutants, all and control | 85% and 70% | 100%, 95% | 100%, 95% | 100%, 95% |
 
 Release 1.0 stays the released version until release 1.1 passes
 `signoff run --release` at all three levels, and commit 66734a1 still
