@@ -21,3 +21,35 @@ Not applicable, with sign-off's reasons: ``frozen`` at the frozen level (it
 freezes nothing), ``antenna`` (the kit has no antenna rules), ``rebuilt``
 (no committed view is listed), ``levels`` (no hardened block inside) and
 ``faults`` (no project fault is listed).
+
+Release 1.1 bars (run 12)
+=========================
+
+``signoff run --release`` ran on the three configurations of run 12 in the
+same build folder as its sign-off runs (flow of commit 5aaaecf, metal ECO
+script of commit 45ee1bd), at ``-j 3`` or ``-j 4`` beside other runs:
+
+.. code-block:: text
+
+   signoff run signoff/hayange_dpp.toml --release --out build/signoff/release_hayange_dpp
+   SIGNOFF PASS hayange_dpp: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+   signoff run signoff/hayange_dpp_eco.toml --release --out build/signoff/release_hayange_dpp_eco
+   not finished when the session ended
+
+   signoff run signoff/hayange_dpp_metal_eco.toml --release --out build/signoff/release_hayange_dpp_metal_eco
+   SIGNOFF PASS hayange_dpp_metal_eco: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+
+
+Nothing was open. The frozen and discard runs started after their
+``--record`` runs had written ``runs/signoff.csv``. The metal run started
+beside the metal level's ``--record`` run, and its ``record`` check, which
+runs last, passed 19 of 19 items once that run had written its rows. The
+metal run read its configuration before ``layers`` was added to the
+``[frozen]`` table (see ``runs/metal_eco.rst``).
+
+Release 1.1 is not declared: its three databases were not rebuilt by one
+``make signoff`` from a clean checkout. Run 12's build folder was empty
+when it started on this machine, but placement, scan and the hold fix were
+run again in it after the script faults of ``runs/spares.rst``.

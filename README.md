@@ -38,7 +38,7 @@ commit 44bca3e's, with `eco/*.patch` at the ECO level and
 | Target | Limit | Frozen (`hayange_dpp`) | Discard ECO (`hayange_dpp_eco`) | NO_CULL (`hayange_dpp_metal_eco`) |
 |---|---|---|---|---|
 | Whole sign-off run, `--record` | SIGNOFF PASS | PASS, 28 checks | PASS, 29 checks | PASS, 29 checks |
-| `signoff run --release` | PASS | PASS, 29 checks | not finished in the session | not finished in the session |
+| `signoff run --release` | PASS | PASS, 29 checks | not finished in the session | PASS, 30 checks |
 | Own checks (scan shift, reset, SLVT, floorplan, M7, clock) | pass | pass | pass | pass |
 | Setup at SS, func | at least 0 at 1176 ps | +12.3 ps | +12.4 ps | +12.4 ps |
 | Hold at SS, TT, FF | at least 0 | +9.8, +7.5, +5.3 ps | +10.2, +7.7, +5.5 ps | +9.8, +7.3, +5.2 ps |
