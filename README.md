@@ -143,6 +143,18 @@ Closed:
   (`make metal-bench`), both in CI.
 
 Open:
+- Release 1.1 is not declared. Run 12 signed off the three levels and
+  passed `signoff run --release` at the frozen and metal levels (the
+  discard level's release run had not ended when this was written), but its databases were not
+  rebuilt by one `make signoff` from a clean checkout: placement, scan and
+  the hold fix were run again in its build folder after the script faults
+  listed in `runs/spares.rst`.
+- Placement names each spare tie net after its tie cell, which a Verilog
+  netlist cannot hold. The hold fix stage renames them (`spare_N_low`)
+  rather than placing again.
+- The metal ECO finds its tap points from named registers through buffers,
+  but those names, like the discard ECO's `[frozen]` except list, come from
+  synthesis.
 - One control mutant still survives in sign-off's count: the input
   register's clock-gate enable forced on (`rtl/dpp_input.sv`). The register
   is read only in the cycle after an accepted word, so no port shows it and
