@@ -35,7 +35,7 @@ script of commit 45ee1bd), at ``-j 3`` or ``-j 4`` beside other runs:
    SIGNOFF PASS hayange_dpp: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
 
    signoff run signoff/hayange_dpp_eco.toml --release --out build/signoff/release_hayange_dpp_eco
-   not finished when the session ended
+   SIGNOFF PASS hayange_dpp_eco: 30 passed; not applicable: antenna, rebuilt, levels, faults
 
    signoff run signoff/hayange_dpp_metal_eco.toml --release --out build/signoff/release_hayange_dpp_metal_eco
    SIGNOFF PASS hayange_dpp_metal_eco: 30 passed; not applicable: antenna, rebuilt, levels, faults

@@ -38,7 +38,7 @@ commit 44bca3e's, with `eco/*.patch` at the ECO level and
 | Target | Limit | Frozen (`hayange_dpp`) | Discard ECO (`hayange_dpp_eco`) | NO_CULL (`hayange_dpp_metal_eco`) |
 |---|---|---|---|---|
 | Whole sign-off run, `--record` | SIGNOFF PASS | PASS, 28 checks | PASS, 29 checks | PASS, 29 checks |
-| `signoff run --release` | PASS | PASS, 29 checks | not finished in the session | PASS, 30 checks |
+| `signoff run --release` | PASS | PASS, 29 checks | PASS, 30 checks | PASS, 30 checks |
 | Own checks (scan shift, reset, SLVT, floorplan, M7, clock) | pass | pass | pass | pass |
 | Setup at SS, func | at least 0 at 1176 ps | +12.3 ps | +12.4 ps | +12.4 ps |
 | Hold at SS, TT, FF | at least 0 | +9.8, +7.5, +5.3 ps | +10.2, +7.7, +5.5 ps | +9.8, +7.3, +5.2 ps |
@@ -144,8 +144,8 @@ Closed:
 
 Open:
 - Release 1.1 is not declared. Run 12 signed off the three levels and
-  passed `signoff run --release` at the frozen and metal levels (the
-  discard level's release run had not ended when this was written), but its databases were not
+  passed `signoff run --release` at all three (29, 30 and 30 checks), but
+  its databases were not
   rebuilt by one `make signoff` from a clean checkout: placement, scan and
   the hold fix were run again in its build folder after the script faults
   listed in `runs/spares.rst`.
