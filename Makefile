@@ -219,16 +219,23 @@ own-checks: gds fix eco metal
 
 # CONTINUOUS INTEGRATION
 # Each sign-off call prints PARTIAL at best and exits non-zero on FAIL. The
-# two ECO syntheses run beside the benches, each on one thread, and their
-# early runs come last.
+# three syntheses (frozen, discard ECO, NO_CULL) run beside the benches,
+# each on one thread. Placement waits for the frozen one, and the ECO
+# levels' early runs come last.
 ci:
 	$(MAKE) eco-source metal-source
 	mkdir -p $(CI_DIR)
+	$(MAKE) synth > $(CI_DIR)/synth.log 2>&1 & synth=$$!; \
 	$(MAKE) eco-synth > $(CI_DIR)/eco_synth.log 2>&1 & eco=$$!; \
 	$(MAKE) metal-synth > $(CI_DIR)/metal_synth.log 2>&1 & metal=$$!; \
 	status=0; \
 	for target in bench mutants bench-raster8 gate-check eco-bench eco-case-frozen metal-bench \
-	    metal-case-discard reset-x place check-floorplan early; do \
+	    metal-case-discard reset-x; do \
+	  $(MAKE) $$target || { echo "ci: $$target failed"; status=1; }; \
+	done; \
+	if wait $$synth; then tail -n 6 $(CI_DIR)/synth.log; \
+	else tail -n 5 $(CI_DIR)/synth.log; echo "ci: synth failed"; status=1; fi; \
+	for target in place check-floorplan early; do \
 	  $(MAKE) $$target || { echo "ci: $$target failed"; status=1; }; \
 	done; \
 	wait $$eco || { tail -5 $(CI_DIR)/eco_synth.log; status=1; }; \
