@@ -202,9 +202,12 @@ check, the ECO level's bench and coverage, the DISCARD case on the frozen
 RTL, the metal level's bench and coverage, the NO_CULL case on the discard
 RTL, the four-state reset run in Icarus, the flow through placement (with
 the spares) and its floorplan check, and the early sign-off runs of the
-three levels. Both ECO syntheses run beside the benches, so CI took 22.7
-minutes from a clean clone with an empty HOME at commit 8f905a5, with a
-place-and-route run on the same machine. The flow
+three levels. The three syntheses (frozen, discard ECO and NO_CULL) run
+beside the benches. With that, CI took 20.6 minutes from a clean clone with
+an empty HOME at commit da65ae7, beside a place-and-route run on the same
+machine. In the same conditions, commit 7599489, whose frozen synthesis
+waited for the benches, took 22.4 minutes; its CI run after the last
+session took 26.4 minutes (1586 s). The flow
 stops on an unconstrained endpoint, a constraint that matches nothing, an
 illegal macro or an unconnected supply.
 
