@@ -36,7 +36,7 @@ metal-synth: $(METAL_DESIGN_JSON)
 	$(MAKE) synth FLOW_DIR=$(METAL_FLOW_DIR) DESIGN_JSON=$(METAL_DESIGN_JSON)
 
 $(METAL_STAMPS)/metal: $(ECO_FLOW_DIR)/8_eco.odb $(ECO_REPORTS)/8_eco_summary.rpt FORCE
-	@mkdir -p $(METAL_LOGS)
+	@mkdir -p $(@D) $(METAL_LOGS)
 	$(call stamp,$(ECO_FLOW_DIR)/8_eco.odb $(ECO_FLOW_DIR)/8_eco.spef flow/metal_eco.tcl flow/reroute.tcl flow/route_held.tcl flow/finish.tcl scripts/def_held.py flow/corners.tcl $(FLOW_COMMON) $(SDC))
 
 $(METAL_FLOW_DIR)/9_metal.odb: $(METAL_STAMPS)/metal
