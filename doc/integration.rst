@@ -226,6 +226,11 @@ FF with no failing item. The largest differences of the output groups were
 0.3 ps for early arcs and 0.4 ps for late ones at SS, and 0.2 and 0.3 ps at
 FF, the same in all three sets.
 
+In run 13 (``runs/signoff_run13.rst``) ``make handoff`` wrote the three sets
+again from the clean rebuild, whose databases are run 12's byte for byte.
+Each set's check passed 54 items with none failing, every arc within 0.4 ps
+of the flat block, and its eight Liberty files are run 12's, byte for byte.
+
 Hold at the top
 ~~~~~~~~~~~~~~~
 

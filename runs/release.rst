@@ -49,7 +49,24 @@ runs last, passed 19 of 19 items once that run had written its rows. The
 metal run read its configuration before ``layers`` was added to the
 ``[frozen]`` table (see ``runs/metal_eco.rst``).
 
-Release 1.1 is not declared: its three databases were not rebuilt by one
-``make signoff`` from a clean checkout. Run 12's build folder was empty
-when it started on this machine, but placement, scan and the hold fix were
-run again in it after the script faults of ``runs/spares.rst``.
+Run 12 alone did not declare release 1.1: its build folder was empty when
+it started on this machine, but placement, scan and the hold fix were run
+again in it after the script faults of ``runs/spares.rst``.
+
+Release 1.1 bars (run 13)
+=========================
+
+Run 13a (``signoff_run13.rst``) rebuilt the three databases with a plain
+``make signoff`` from a clean checkout and an empty build folder, taken on
+once after the make-rule fix of commit 7b71392. Its databases are run 12's,
+byte for byte. ``signoff run --release`` then ran on the three
+configurations in that clone, at ``-j 4`` each, side by side:
+
+.. code-block:: text
+
+   SIGNOFF PASS hayange_dpp: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   SIGNOFF PASS hayange_dpp_eco: 30 passed; not applicable: antenna, rebuilt, levels, faults
+   SIGNOFF PASS hayange_dpp_metal_eco: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+Nothing was open, and each ``record`` check passed 19 of 19 items. Release
+1.1 is the flow of commit 7b71392.

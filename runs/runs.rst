@@ -2,14 +2,15 @@ Runs
 ====
 
 Runs 1 to 3 were made with ``make place``, runs 4 and 5 with
-``make gds`` and runs 7 on with ``make signoff`` (runs 9 and 10 on a clean
+``make gds`` and runs 7 on with ``make signoff`` (run 12 with its stages,
+``make gds``, ``make eco`` and ``make metal``, then ``signoff run``; runs 9 and 10 on a clean
 clone at commits b4bca44 and 66734a1, whose build folder was empty when
 the first run on it started at af19120; run 11 on a fresh clone of
 5cefa86 with an empty build folder), on this machine at 8 threads,
 slow corner (SS, 0.63 V, 100 C), func mode, with scan flops, clock gates,
 5% derates (10% on the macros) and 35 ps setup uncertainty. Before the clock
 tree the clocks are ideal, so the hold column of run 3 only shows that hold is
-not yet judged. The figures of runs 4 and 7 to 10 are sign-off's own (extracted
+not yet judged. The figures of runs 4 and 7 to 13 are sign-off's own (extracted
 parasitics, every corner), with the DRC count of rules beyond the stock
 blocks' from its deck. Those of runs 5 and 6 are the flow's extracted
 report, and sign-off was not run on them. Run 6 is the flow of run 5
@@ -39,6 +40,10 @@ Run RTL          Stage      WNS (ps)   TNS (ps)   Hold (ps)  Overflow DRC   Area
     spares
     ECO          ECO        +12.4      0          +5.5 FF    0        0     23,379     ``spares``
     NO_CULL      metal ECO  +12.4      0          +5.2 FF    0        0     23,379     ``metal_eco``
+13  44bca3e      hold fix   +12.3      0          +5.3 FF    0        0     23,375     ``signoff_run13``
+    spares
+    ECO          ECO        +12.4      0          +5.5 FF    0        0     23,379     ``signoff_run13``
+    NO_CULL      metal ECO  +12.4      0          +5.2 FF    0        0     23,379     ``signoff_run13``
 === ============ ========== ========== ========== ========== ======== ===== ========== ========================
 
 Runs 1 and 2 were made on working copies of the raster between the first
@@ -53,6 +58,14 @@ an empty build folder on a new machine, with 40 spare groups in the base,
 and ``signoff run --record`` on each level. It has a third row, the NO_CULL
 metal ECO on the discard database. Its records are ``spares.rst``,
 ``metal_eco.rst``, ``paths_run12.rst`` and ``handoff_early_arcs.rst``.
+
+Run 13 is a plain ``make signoff`` on a clean clone of commit 7599489 with
+an empty build folder, stopped once at the metal stage by a make-rule fault
+and taken on at commit 7b71392 in the same folder, then ``make handoff``
+and ``signoff run --release`` at each level. Its databases are run 12's,
+byte for byte, so its rows repeat run 12's figures. A second clone (13b,
+commit 7b71392) was stopped at the hold fix. The record is
+``signoff_run13.rst``.
 
 From run 9 on, each run has two rows: the frozen database and the discard
 ECO built on it (RTL 44bca3e with ``eco/rtl.patch``). Run 9's ECO row failed

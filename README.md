@@ -11,13 +11,14 @@ is one flat ASAP7 block at 850 MHz with twenty SRAM macros.
 
 ![Routed layout of the NO_CULL metal ECO database](runs/hayange_dpp_metal_eco_routed.png)
 
-The picture is the NO_CULL metal ECO database of run 12 (the frozen and
+The picture is the NO_CULL metal ECO database of run 12, which run 13
+rebuilt byte for byte (the frozen and
 discard ones are `runs/hayange_dpp_routed.png` and
 `runs/hayange_dpp_eco_routed.png`): the score banks and occluder macros in the
 north row, the depth macros in the south row, the logic band between them,
 and the 15 M7 bus stripes kept free.
 
-## Release 1.1 (run 12)
+## Release 1.1 (runs 12 and 13)
 
 Release 1.1 adds three things to the block. The frozen database gets 40
 groups of spare cells in its base layers (`flow/spares.tcl`,
@@ -33,12 +34,22 @@ Every figure of this table is from run 12: the flow of commit 5aaaecf
 (`flow/metal_eco.tcl` of commit 45ee1bd) built from an empty build folder
 on this machine, and `signoff run --record` on each level. The RTL is
 commit 44bca3e's, with `eco/*.patch` at the ECO level and
-`eco/no_cull/*.patch` as well at the metal level.
+`eco/no_cull/*.patch` as well at the metal level. Run 13
+(`runs/signoff_run13.rst`) is a plain `make signoff` on a clean clone with
+an empty build folder: it built three databases that are byte for byte
+run 12's, so every figure is the same, and gave SIGNOFF PASS with 29, 30
+and 30 checks (the `record` check included), own checks passing, and
+`signoff run --release` and `make handoff` passing at all three levels.
+It stopped once, on a make-rule fault at the metal stage, and went on
+after the fix (commit 7b71392) with no stage input changed.
 
 | Target | Limit | Frozen (`hayange_dpp`) | Discard ECO (`hayange_dpp_eco`) | NO_CULL (`hayange_dpp_metal_eco`) |
 |---|---|---|---|---|
-| Whole sign-off run, `--record` | SIGNOFF PASS | PASS, 28 checks | PASS, 29 checks | PASS, 29 checks |
-| `signoff run --release` | PASS | PASS, 29 checks | PASS, 30 checks | PASS, 30 checks |
+| Whole sign-off run, `--record` (run 12) | SIGNOFF PASS | PASS, 28 checks | PASS, 29 checks | PASS, 29 checks |
+| `signoff run --release` (run 12) | PASS | PASS, 29 checks | PASS, 30 checks | PASS, 30 checks |
+| Plain `make signoff`, clean checkout and empty build folder (run 13a) | SIGNOFF PASS | PASS, 29 checks | PASS, 30 checks | PASS, 30 checks |
+| `signoff run --release` (run 13a) | PASS | PASS, 29 checks | PASS, 30 checks | PASS, 30 checks |
+| `make handoff` view checks, SS and FF (run 13a) | pass | 54 items pass | 54 items pass | 54 items pass |
 | Own checks (scan shift, reset, SLVT, floorplan, M7, clock) | pass | pass | pass | pass |
 | Setup at SS, func | at least 0 at 1176 ps | +12.3 ps | +12.4 ps | +12.4 ps |
 | Hold at SS, TT, FF | at least 0 | +9.8, +7.5, +5.3 ps | +10.2, +7.7, +5.5 ps | +9.8, +7.3, +5.2 ps |
@@ -52,9 +63,9 @@ commit 44bca3e's, with `eco/*.patch` at the ECO level and
 | Power at the workload | | 102.4 mW | 101.8 mW | 100.9 mW |
 | Mutants, all and control | 85% and 70% | 100%, 95% | 100%, 95% | 100%, 95% |
 
-Release 1.0 stays the released version until release 1.1 passes
-`signoff run --release` at all three levels, and commit 66734a1 still
-builds it.
+Release 1.1 is the flow of commit 7b71392, which run 13 built and signed
+off; later commits add run records and documents only. Release 1.0 stays
+buildable from commit 66734a1.
 
 ## Release 1.0 targets and results (run 10)
 
@@ -141,14 +152,17 @@ Closed:
   `tests/cases/no_cull.sv` fails on the discard RTL
   (`make metal-case-discard`) and passes in the metal level's bench
   (`make metal-bench`), both in CI.
+- Release 1.1: run 13 rebuilt the three levels from a clean checkout and
+  an empty build folder and signed them off (`runs/signoff_run13.rst`).
 
 Open:
-- Release 1.1 is not declared. Run 12 signed off the three levels and
-  passed `signoff run --release` at all three (29, 30 and 30 checks), but
-  its databases were not
-  rebuilt by one `make signoff` from a clean checkout: placement, scan and
-  the hold fix were run again in its build folder after the script faults
-  listed in `runs/spares.rst`.
+- No single uninterrupted `make signoff` of commit 7b71392 from an empty
+  build folder has finished. Run 13a stopped once at the metal stage on
+  the make-rule fault that 7b71392 fixes and went on in the same folder.
+  Run 13b, a fresh clone of 7b71392, lost its routing step to the
+  out-of-memory killer while three sign-off runs ran beside it, and was
+  stopped at the hold fix for lack of time; up to there its databases and
+  reports equal run 12's.
 - Placement names each spare tie net after its tie cell, which a Verilog
   netlist cannot hold. The hold fix stage renames them (`spare_N_low`)
   rather than placing again.
@@ -184,8 +198,9 @@ Release 1.0 is commit 66734a1: the RTL of commit 44bca3e, the discard ECO
 of `eco/`, and the flow that built run 10 from a clean checkout. Both
 databases are signed off at the same limits in that one run, and
 `signoff run --release` gave SIGNOFF PASS for `hayange_dpp` and
-`hayange_dpp_eco` (`runs/release.rst`). Later commits add CI targets, run
-records and documents only. The hand-off views of both databases are built
+`hayange_dpp_eco` (`runs/release.rst`). The commits after it up to the
+spare cells added CI targets, run records and documents only; release 1.1
+then changed the flow. The hand-off views of both databases are built
 by `make handoff` and passed their check on run 10's databases.
 
 ## Running it
@@ -216,13 +231,14 @@ ECO on it (`make eco`) and the NO_CULL metal ECO on that (`make metal`),
 runs `signoff run` on `signoff/hayange_dpp.toml`,
 `signoff/hayange_dpp_eco.toml` and `signoff/hayange_dpp_metal_eco.toml`
 side by side and then `scripts/signoff_checks.sh` on the three databases.
-From an empty build folder the flow took about three hours on 15 cores in
-run 12, and each sign-off run about 35 minutes. A plain `make signoff`
-reports one check more per level than a run with
+From an empty build folder the flow to the metal ECO took about two hours
+on 15 cores in run 13a (stage times in `runs/signoff_run13.rst`), the three
+sign-off runs side by side about 39 minutes, and the own checks 15. A plain
+`make signoff` reports one check more per level than a run with
 `SIGNOFF_FLAGS=--record`, because the record check then runs: a clean
 checkout of commit 84e0a42 gives 29 and 30 passed, where run 10 (with
-`--record`) gave 28 and 29, and run 12 (with `--record`) gave the counts in
-the table above. A failing own check is open when
+`--record`) gave 28 and 29; run 12 (with `--record`) gave 28, 29 and 29,
+and run 13a (plain) 29, 30 and 30. A failing own check is open when
 `signoff/pending` lists it under its name, and fails the target otherwise.
 `make handoff` writes the views of the three databases and checks them.
 
@@ -235,7 +251,7 @@ changes. Build products go to `build/`.
 
 Tools needed, all used where they are installed:
 - `signoff`, the sign-off command of this machine. Only its SIGNOFF PASS
-  counts as signed off. Run 10 of both databases is signed off.
+  counts as signed off. Runs 10 (release 1.0, two levels) and 13 (release 1.1, three levels) are signed off.
 - Yosys with `read_slang`, OpenROAD, KLayout, Verilator 5, Icarus Verilog,
   `jq`, `patch`, Python 3 and GNU make.
 - OpenROAD-flow-scripts' ASAP7 platform under `$FLOW_HOME`, read in place.
