@@ -222,7 +222,10 @@ beside the benches. With that, CI took 20.6 minutes from a clean clone with
 an empty HOME at commit da65ae7, beside a place-and-route run on the same
 machine. In the same conditions, commit 7599489, whose frozen synthesis
 waited for the benches, took 22.4 minutes; its CI run after the last
-session took 26.4 minutes (1586 s). The flow
+session took 26.4 minutes (1586 s). At commit 318bcea, with no other run of
+ours on the machine, it took 22.6 minutes, its placement step 722 s
+against 505 to 605 s in the two runs before: the time varies with the
+machine's load. The flow
 stops on an unconstrained endpoint, a constraint that matches nothing, an
 illegal macro or an unconnected supply.
 
