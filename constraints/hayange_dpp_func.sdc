@@ -1,5 +1,13 @@
 # CLOCK
-create_clock -name clk -period 1176 [get_ports clk]
+# 1176 ps for hayange_dpp and its two ECO levels. The 1 GHz speed grade,
+# hayange_dpp_fast, sets DPP_PERIOD to 1000 in its flow's environment and
+# in its sign-off modes.
+if {[info exists ::env(DPP_PERIOD)]} {
+  set period $::env(DPP_PERIOD)
+} else {
+  set period 1176
+}
+create_clock -name clk -period $period [get_ports clk]
 set_clock_uncertainty -setup 35 [get_clocks clk]
 set_clock_uncertainty -hold 8 [get_clocks clk]
 if {[info exists ::clock_tree_built] && $::clock_tree_built} {

@@ -144,3 +144,15 @@ proc check_supplies {} {
     check_power_grid -net $net
   }
 }
+
+# SETUP MARGIN
+# The 1 GHz grade repairs setup to a margin at placement, after the tree and
+# at global route (PLACE_, CTS_ and ROUTE_SETUP_MARGIN, in ps), which covers
+# what the later stages take. Returns repair_timing's arguments: none where
+# the level sets no margin.
+proc setup_margin {name} {
+  if {[info exists ::env($name)]} {
+    return [list -setup_margin $::env($name)]
+  }
+  return {}
+}

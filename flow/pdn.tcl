@@ -32,8 +32,18 @@ foreach stripe {0 2} {
   set offset [expr {$stripe_center + $stripe * $bus_stripe - $m7_pair / 2 - $core_left}]
   add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.256 -pitch [expr {3 * $bus_stripe}] -offset $offset
 }
-add_pdn_stripe -grid core -layer M8 -width 1.92 -spacing 1.08 -pitch 6.0 -offset 2.0
-add_pdn_stripe -grid core -layer M9 -width 1.92 -spacing 1.08 -pitch 6.0 -offset 2.0
+# M8 and M9 straps are 1.92 um wide at a 6 um pitch for each rail. The 1 GHz
+# grade widens them (TOP_STRAP_WIDTH, 2.0 um, with 1.0 um spacing, the deck's
+# limits) for its higher current, and keeps every strap centre, since the
+# M9 centres carry the block's power pins.
+set top_width 1.92
+if {[info exists ::env(TOP_STRAP_WIDTH)]} {
+  set top_width $::env(TOP_STRAP_WIDTH)
+}
+set top_spacing [expr {3.0 - $top_width}]
+set top_offset [expr {2.0 + (1.92 - $top_width) / 2}]
+add_pdn_stripe -grid core -layer M8 -width $top_width -spacing $top_spacing -pitch 6.0 -offset $top_offset
+add_pdn_stripe -grid core -layer M9 -width $top_width -spacing $top_spacing -pitch 6.0 -offset $top_offset
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}

@@ -10,6 +10,27 @@ set_layer_rc -layer M8 -resistance 8.4e-3 -capacitance 1e-10
 set_layer_rc -layer M9 -resistance 8.9e-3 -capacitance 1e-10
 read_constraints constraints/hayange_dpp_flow.sdc
 check_macros
+
+# SRAM CLOCK LEAD
+# The clock tree puts the SRAMs' clock pins ahead of the registers by the
+# lead that their hold needs (flow/cts.tcl), and the macro inputs lose that
+# lead. The 1 GHz grade has no slack to spare for it, so its placement and
+# repair see the lead as a negative latency on those pins (SRAM_LEAD: the
+# target at SS in ps, then the window, as TARGET:LOW:HIGH).
+if {[info exists ::env(SRAM_LEAD)]} {
+  set macro_clock_pins {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    foreach iterm [$inst getITerms] {
+      if {[[$iterm getMTerm] getName] in {clk rclk wclk}} {
+        lappend macro_clock_pins [get_pins [$inst getName]/[[$iterm getMTerm] getName]]
+      }
+    }
+  }
+  set lead [lindex [split $::env(SRAM_LEAD) :] 0]
+  set_clock_latency -$lead $macro_clock_pins
+  puts "SRAM clock lead at placement: $lead ps on [llength $macro_clock_pins] pins"
+}
 check_supplies
 
 # CELL USE
@@ -20,27 +41,35 @@ set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* *_ASAP7_75t_R ICG* DFF* SDF*_SL SDFL* DHL
 set slvt_cells [get_lib_cells *_ASAP7_75t_SL]
 set_dont_use $slvt_cells
 
-# GLOBAL PLACEMENT WITHOUT PINS
-set density 0.6
-global_placement -skip_io -density $density
-
 # PINS
-set depth [find_macros depth]
-set west_edge [[[dict get $depth 3] getBBox] xMax]
-set east_edge [[[dict get $depth 4] getBBox] xMin]
-set gap_left [expr {[ord::dbu_to_microns $west_edge] + 2.16}]
-set gap_right [expr {[ord::dbu_to_microns $east_edge] - 2.16}]
-proc port_names {pattern} {
-  set names {}
-  foreach port [get_ports $pattern] {
-    lappend names [get_full_name $port]
+# The 1 GHz grade keeps release 1.1's pins (PIN_FILE, written from 1.1's
+# database by scripts/write_pins.tcl). Otherwise the pins are placed from a
+# first placement without them.
+set density 0.6
+if {[info exists ::env(PIN_FILE)]} {
+  source $::env(PIN_FILE)
+} else {
+  # GLOBAL PLACEMENT WITHOUT PINS
+  global_placement -skip_io -density $density
+
+  # PINS
+  set depth [find_macros depth]
+  set west_edge [[[dict get $depth 3] getBBox] xMax]
+  set east_edge [[[dict get $depth 4] getBBox] xMin]
+  set gap_left [expr {[ord::dbu_to_microns $west_edge] + 2.16}]
+  set gap_right [expr {[ord::dbu_to_microns $east_edge] - 2.16}]
+  proc port_names {pattern} {
+    set names {}
+    foreach port [get_ports $pattern] {
+      lappend names [get_full_name $port]
+    }
+    return $names
   }
-  return $names
+  set_io_pin_constraint -pin_names [port_names tiler_*] -region left:*
+  set_io_pin_constraint -pin_names [port_names verdict_*] -region right:*
+  set_io_pin_constraint -pin_names [port_names {clk rst_n scan_*}] -region bottom:$gap_left-$gap_right
+  place_pins -hor_layers M4 -ver_layers M5 -corner_avoidance 2.16
 }
-set_io_pin_constraint -pin_names [port_names tiler_*] -region left:*
-set_io_pin_constraint -pin_names [port_names verdict_*] -region right:*
-set_io_pin_constraint -pin_names [port_names {clk rst_n scan_*}] -region bottom:$gap_left-$gap_right
-place_pins -hor_layers M4 -ver_layers M5 -corner_avoidance 2.16
 
 # GLOBAL PLACEMENT
 global_placement -timing_driven -density $density
@@ -57,7 +86,7 @@ buffer_ports -inputs -outputs -buffer_cell BUFx2_ASAP7_75t_L
 estimate_parasitics -placement
 repair_design
 unset_dont_use $slvt_cells
-repair_timing -setup -repair_tns 100 -max_passes 20
+repair_timing -setup -repair_tns 100 -max_passes 20 {*}[setup_margin PLACE_SETUP_MARGIN]
 set_dont_use $slvt_cells
 
 # DETAILED PLACEMENT

@@ -31,7 +31,7 @@ report_stage 6_global_route
 global_route -start_incremental
 repair_design
 unset_dont_use $slvt_cells
-repair_timing -setup -repair_tns 100 -max_passes 20
+repair_timing -setup -repair_tns 100 -max_passes 20 {*}[setup_margin ROUTE_SETUP_MARGIN]
 set_dont_use $slvt_cells
 unset_dont_use $delay_cells
 repair_timing -hold -hold_margin 15

@@ -75,8 +75,21 @@ set channel [open $constraint_file w]
 puts $channel "set_driving_cell BUFx2_ASAP7_75t_L"
 puts $channel "set_load 3.898"
 close $channel
-abc -script $::env(FLOW_HOME)/scripts/abc_speed.script \
-  {*}$liberty_args {*}$dont_use_args -constr $constraint_file -D 1176
+# The level chooses the script: the platform's speed script for hayange_dpp
+# and its ECO levels, the grade's own (ABC_SCRIPT) for the 1 GHz grade. The
+# delay target is the level's period (DPP_PERIOD, 1176 ps by default).
+if {[info exists ::env(ABC_SCRIPT)]} {
+  set abc_script $::env(ABC_SCRIPT)
+} else {
+  set abc_script $::env(FLOW_HOME)/scripts/abc_speed.script
+}
+if {[info exists ::env(DPP_PERIOD)]} {
+  set period $::env(DPP_PERIOD)
+} else {
+  set period 1176
+}
+abc -script $abc_script \
+  {*}$liberty_args {*}$dont_use_args -constr $constraint_file -D $period
 splitnets
 opt_clean -purge
 
