@@ -13,7 +13,15 @@ RTL_FILES := $(shell jq -r '.files[]' $(DESIGN_JSON))
 RTL_INCLUDE := $(shell jq -r '.inc[]' $(DESIGN_JSON))
 export RTL_FILES RTL_INCLUDE
 
-OPENROAD := env QT_QPA_PLATFORM=offscreen openroad -exit -no_init
+# A level's own settings: LEVEL_VARS go into the environment of every stage,
+# and each stage's stamp holds those that the stage reads (level_vars).
+# LEVEL_FILES are files that those settings name, hashed into the stamps of
+# the stages that read them. All are empty for hayange_dpp and its ECO
+# levels; mk/fast.mk sets them for the 1 GHz grade.
+LEVEL_VARS ?=
+LEVEL_FILES ?=
+level_vars = $(filter $(addsuffix =%,$(1)),$(LEVEL_VARS))
+OPENROAD := env $(LEVEL_VARS) QT_QPA_PLATFORM=offscreen openroad -exit -no_init
 STAMPS := $(FLOW_DIR)/stamps
 LOGS := $(FLOW_DIR)/logs
 REPORTS := $(FLOW_DIR)/reports
@@ -45,31 +53,31 @@ endef
 
 $(STAMPS)/synth: FORCE
 	@test -n "$(RTL_FILES)" || { echo "no RTL files in $(DESIGN_JSON)"; exit 1; }
-	$(call stamp,flow/synth.tcl $(DESIGN_JSON) $(RTL_FILES),RASTER_WIDTH=$(RASTER_WIDTH))
+	$(call stamp,flow/synth.tcl $(DESIGN_JSON) $(RTL_FILES),$(strip RASTER_WIDTH=$(RASTER_WIDTH) $(call level_vars,DPP_PERIOD ABC_SCRIPT)))
 
 $(STAMPS)/floorplan: $(FLOW_DIR)/1_synth.v FORCE
-	$(call stamp,$< flow/floorplan.tcl flow/outline.tcl $(FLOW_COMMON) $(SDC))
+	$(call stamp,$< flow/floorplan.tcl flow/outline.tcl $(FLOW_COMMON) $(SDC),$(call level_vars,DPP_PERIOD))
 
 $(STAMPS)/pdn: $(FLOW_DIR)/2_floorplan.odb FORCE
-	$(call stamp,$< flow/pdn.tcl $(FLOW_COMMON))
+	$(call stamp,$< flow/pdn.tcl $(FLOW_COMMON),$(call level_vars,TOP_STRAP_WIDTH))
 
 $(STAMPS)/place: $(FLOW_DIR)/3_pdn.odb FORCE
-	$(call stamp,$< flow/place.tcl flow/spares.tcl $(FLOW_COMMON) $(SDC))
+	$(call stamp,$< flow/place.tcl flow/spares.tcl $(FLOW_COMMON) $(SDC) $(LEVEL_FILES),$(call level_vars,DPP_PERIOD PIN_FILE SRAM_LEAD PLACE_SETUP_MARGIN))
 
 $(STAMPS)/report: $(FLOW_DIR)/4_place.odb FORCE
-	$(call stamp,$< flow/report.tcl $(FLOW_COMMON) $(SDC))
+	$(call stamp,$< flow/report.tcl $(FLOW_COMMON) $(SDC),$(call level_vars,DPP_PERIOD))
 
 $(STAMPS)/scan: $(FLOW_DIR)/4_place.odb FORCE
-	$(call stamp,$< flow/scan.tcl scripts/scan_chains.tcl $(FLOW_COMMON) $(SDC))
+	$(call stamp,$< flow/scan.tcl scripts/scan_chains.tcl $(FLOW_COMMON) $(SDC),$(call level_vars,DPP_PERIOD))
 
 $(STAMPS)/cts: $(FLOW_DIR)/4_scan.odb FORCE
-	$(call stamp,$< flow/cts.tcl flow/corners.tcl $(FLOW_COMMON) $(SDC))
+	$(call stamp,$< flow/cts.tcl flow/corners.tcl $(FLOW_COMMON) $(SDC),$(call level_vars,DPP_PERIOD SRAM_LEAD CTS_SETUP_MARGIN LEAF_LIMIT CLOCK_GROUP_DISTANCE))
 
 $(STAMPS)/route: $(FLOW_DIR)/5_cts.odb FORCE
-	$(call stamp,$< flow/route.tcl flow/corners.tcl $(FLOW_COMMON) $(SDC))
+	$(call stamp,$< flow/route.tcl flow/corners.tcl $(FLOW_COMMON) $(SDC),$(call level_vars,DPP_PERIOD ROUTE_SETUP_MARGIN))
 
 $(STAMPS)/fix: $(FLOW_DIR)/6_route.odb $(REPORTS)/6_route_summary.rpt FORCE
-	$(call stamp,$< $(FLOW_DIR)/6_route.spef flow/fix.tcl flow/reroute.tcl flow/route_held.tcl flow/finish.tcl scripts/def_held.py flow/corners.tcl $(FLOW_COMMON) $(SDC))
+	$(call stamp,$< $(FLOW_DIR)/6_route.spef flow/fix.tcl flow/reroute.tcl flow/route_held.tcl flow/finish.tcl scripts/def_held.py flow/corners.tcl $(FLOW_COMMON) $(SDC),$(call level_vars,DPP_PERIOD))
 
 $(STAMPS)/gds: $(FLOW_DIR)/7_fix.odb FORCE
 	$(call stamp,$< flow/gds.tcl flow/gds.py)
@@ -77,7 +85,7 @@ $(STAMPS)/gds: $(FLOW_DIR)/7_fix.odb FORCE
 # SYNTHESIS
 $(FLOW_DIR)/1_synth.v: $(STAMPS)/synth
 	@mkdir -p $(LOGS) $(REPORTS)
-	$(call TIME,1_synth) yosys -c flow/synth.tcl > $(LOGS)/1_synth.log
+	$(call TIME,1_synth) env $(LEVEL_VARS) yosys -c flow/synth.tcl > $(LOGS)/1_synth.log
 	@grep -E '^(Cells|Area|Scan flops):' $(LOGS)/1_synth.log
 	@cat $(LOGS)/1_synth.time
 	tclsh scripts/slvt_share.tcl $@ | tee $(REPORTS)/1_synth_slvt.rpt
@@ -181,18 +189,50 @@ early-metal: metal-synth
 	signoff run signoff/hayange_dpp_metal_eco.toml --early $(METAL_FLOW_DIR)/1_synth.v --out $(CI_DIR)/early_metal
 
 # SIGN-OFF
-# The whole sign-off run on the final database and GDS, and the project's
-# own checks beside it. Both run whatever the other gives.
+# The whole sign-off run on each level's final database and GDS, and the
+# project's own checks, for the three released levels and the 1 GHz grade.
+# The order keeps the machine's memory (47 GB, no swap) in bounds:
+#   1. the grade's layout (mk/fast.mk) is built beside the released levels'
+#      (two routing or hold-fix steps at about 12 GB each at most);
+#   2. the three released levels' sign-off runs go side by side, with
+#      nothing else running;
+#   3. the grade's sign-off run goes alone, after them, with the four levels'
+#      own checks beside it (one OpenROAD or simulator process at a time).
+# So at most three sign-off runs go at once, and never beside routing or a
+# hold fix. Each step runs whatever the one before gave, except that no
+# sign-off run starts on a level whose layout failed to build.
 SIGNOFF_DIR := build/signoff/hayange_dpp
 ECO_SIGNOFF_DIR := build/signoff/hayange_dpp_eco
 METAL_SIGNOFF_DIR := build/signoff/hayange_dpp_metal_eco
 METAL_SIGNOFF_CONFIG := signoff/hayange_dpp_metal_eco.toml
-# SIGNOFF_FLAGS=--record renews runs/signoff.csv.
+# SIGNOFF_FLAGS=--record renews runs/signoff.csv; --release runs the
+# release bars.
 SIGNOFF_FLAGS ?=
 
-.PHONY: signoff own-checks
+.PHONY: signoff signoff-released signoff-fast own-checks own-checks-fast release
 
-signoff: gds fix eco metal
+signoff:
+	mkdir -p build/signoff
+	status=0; \
+	$(MAKE) fast > build/signoff/fast_flow.log 2>&1 & fast=$$!; \
+	$(MAKE) gds fix eco metal && released=0 || released=$$?; \
+	wait $$fast && grade=0 || grade=$$?; \
+	tail -n 8 build/signoff/fast_flow.log; \
+	if [ $$released -eq 0 ]; then $(MAKE) signoff-released || status=1; \
+	else echo "signoff: the released levels' layout failed"; status=1; fi; \
+	if [ $$grade -eq 0 ]; then \
+	  $(MAKE) signoff-fast > build/signoff/fast_signoff.log 2>&1 & signoff_fast=$$!; \
+	else echo "signoff: the 1 GHz grade's layout failed"; status=1; fi; \
+	if [ $$released -eq 0 ]; then $(MAKE) own-checks || status=1; fi; \
+	if [ $$grade -eq 0 ]; then \
+	  $(MAKE) own-checks-fast || status=1; \
+	  wait $$signoff_fast || status=1; \
+	  tail -n 4 build/signoff/fast_signoff.log; \
+	fi; \
+	exit $$status
+
+# The three released levels' runs, side by side.
+signoff-released: gds fix eco metal
 	mkdir -p build/signoff
 	status=0; \
 	signoff run $(SIGNOFF_CONFIG) -j 4 --out $(SIGNOFF_DIR) $(SIGNOFF_FLAGS) > $(SIGNOFF_DIR).log 2>&1 & frozen=$$!; \
@@ -202,10 +242,15 @@ signoff: gds fix eco metal
 	wait $$eco || status=1; \
 	wait $$metal || status=1; \
 	tail -n 4 $(SIGNOFF_DIR).log $(ECO_SIGNOFF_DIR).log $(METAL_SIGNOFF_DIR).log; \
-	$(MAKE) own-checks || status=1; \
 	exit $$status
 
-# The project's own checks on the three databases.
+# The grade's run, alone.
+signoff-fast: fast
+	mkdir -p build/signoff
+	signoff run $(FAST_SIGNOFF_CONFIG) -j 8 --out $(FAST_SIGNOFF_DIR) $(SIGNOFF_FLAGS) > $(FAST_SIGNOFF_DIR).log 2>&1 \
+	  && code=0 || code=$$?; tail -n 4 $(FAST_SIGNOFF_DIR).log; exit $$code
+
+# The project's own checks on the three released databases.
 own-checks: gds fix eco metal
 	status=0; \
 	bash scripts/signoff_checks.sh || status=1; \
@@ -217,32 +262,53 @@ own-checks: gds fix eco metal
 	  bash scripts/signoff_checks.sh || status=1; \
 	exit $$status
 
+# The same checks on the grade's database. Its spares are unused, as in
+# hayange_dpp, so it has no ECO_APPLIED.
+own-checks-fast: fast
+	env DPP_PERIOD=$(FAST_PERIOD) FLOW_DIR=$(FAST_FLOW_DIR) DESIGN_JSON=$(FAST_DESIGN_JSON) \
+	  OWN_CHECKS_DIR=build/signoff/own_fast bash scripts/signoff_checks.sh
+
+# Release: every level's sign-off run with the release bars, then the
+# hand-off views of the four levels and the grade's pin comparison with 1.1.
+release:
+	$(MAKE) signoff SIGNOFF_FLAGS=--release
+	$(MAKE) handoff fast-pins
+
 # CONTINUOUS INTEGRATION
 # Each sign-off call prints PARTIAL at best and exits non-zero on FAIL. The
-# three syntheses (frozen, discard ECO, NO_CULL) run beside the benches,
-# each on one thread. Placement waits for the frozen one, and the ECO
-# levels' early runs come last.
+# four syntheses (frozen, discard ECO, NO_CULL and the 1 GHz grade) run
+# beside the benches, each on one thread. Placement waits for the frozen
+# one, and the other levels' early runs come last. The grade's bench and
+# mutants run only when the grade has RTL patches of its own (fast/). The
+# closing line counts the targets that ran and those that failed; the shell
+# runs with -e, so each exit code is taken in an and-or list.
+CI_TARGETS := bench mutants bench-raster8 gate-check eco-bench eco-case-frozen metal-bench \
+  metal-case-discard $(if $(wildcard fast/*.patch),fast-bench fast-mutants) reset-x
+
 ci:
-	$(MAKE) eco-source metal-source
+	$(MAKE) eco-source metal-source fast-source
 	mkdir -p $(CI_DIR)
+	passed=0; failed=0; \
+	count() { if [ $$2 -eq 0 ]; then passed=$$((passed + 1)); else failed=$$((failed + 1)); echo "ci: $$1 failed"; fi; }; \
 	$(MAKE) synth > $(CI_DIR)/synth.log 2>&1 & synth=$$!; \
 	$(MAKE) eco-synth > $(CI_DIR)/eco_synth.log 2>&1 & eco=$$!; \
 	$(MAKE) metal-synth > $(CI_DIR)/metal_synth.log 2>&1 & metal=$$!; \
-	status=0; \
-	for target in bench mutants bench-raster8 gate-check eco-bench eco-case-frozen metal-bench \
-	    metal-case-discard reset-x; do \
-	  $(MAKE) $$target || { echo "ci: $$target failed"; status=1; }; \
+	$(MAKE) fast-synth > $(CI_DIR)/fast_synth.log 2>&1 & fast=$$!; \
+	for target in $(CI_TARGETS); do \
+	  $(MAKE) $$target && code=0 || code=$$?; count $$target $$code; \
 	done; \
-	if wait $$synth; then tail -n 6 $(CI_DIR)/synth.log; \
-	else tail -n 5 $(CI_DIR)/synth.log; echo "ci: synth failed"; status=1; fi; \
+	wait $$synth && code=0 || code=$$?; tail -n 6 $(CI_DIR)/synth.log; count synth $$code; \
 	for target in place check-floorplan early; do \
-	  $(MAKE) $$target || { echo "ci: $$target failed"; status=1; }; \
+	  $(MAKE) $$target && code=0 || code=$$?; count $$target $$code; \
 	done; \
-	wait $$eco || { tail -5 $(CI_DIR)/eco_synth.log; status=1; }; \
-	wait $$metal || { tail -5 $(CI_DIR)/metal_synth.log; status=1; }; \
-	exit $$status
-	$(MAKE) early-eco
-	$(MAKE) early-metal
+	wait $$eco && code=0 || code=$$?; tail -n 5 $(CI_DIR)/eco_synth.log; count eco-synth $$code; \
+	wait $$metal && code=0 || code=$$?; tail -n 5 $(CI_DIR)/metal_synth.log; count metal-synth $$code; \
+	wait $$fast && code=0 || code=$$?; tail -n 5 $(CI_DIR)/fast_synth.log; count fast-synth $$code; \
+	for target in early-eco early-metal early-fast; do \
+	  $(MAKE) $$target && code=0 || code=$$?; count $$target $$code; \
+	done; \
+	echo "ci: $$passed passed, $$failed failed"; \
+	test $$failed -eq 0
 
 # ECO, BENCH AND HAND-OFF RULES
 include $(sort $(wildcard mk/*.mk))

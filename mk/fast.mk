@@ -1,0 +1,128 @@
+# THE 1 GHz SPEED GRADE: hayange_dpp_fast
+# Release 1.1's function (the frozen RTL with every discard and NO_CULL
+# patch) synthesized as RTL and built by the frozen flow at 1.000 ns, in a
+# folder of its own. The grade's own RTL patches, if any, are in fast/ and
+# are applied after the NO_CULL ones. The grade's settings reach every stage
+# through LEVEL_VARS and LEVEL_FILES, which are empty for the released
+# levels, so their stamps and databases stay as they were.
+# mk/metal_eco.mk is read after this file, so 1.1's folder is named here too.
+METAL_FLOW_DIR ?= build/metal_eco/flow
+FAST_DIR := build/fast
+FAST_SRC := $(FAST_DIR)/src
+FAST_PATCHES := $(ECO_PATCHES) $(sort $(wildcard eco/no_cull/*.patch)) $(sort $(wildcard fast/*.patch))
+FAST_DESIGN_JSON := $(FAST_DIR)/design.json
+FAST_FLOW_DIR := $(FAST_DIR)/flow
+FAST_SIGNOFF_CONFIG := signoff/hayange_dpp_fast.toml
+FAST_SIGNOFF_DIR := build/signoff/hayange_dpp_fast
+
+# The grade's settings, each read by the stage named:
+#   DPP_PERIOD          the func clock in ps (constraints/hayange_dpp_func.sdc,
+#                       synthesis)
+#   PIN_FILE            release 1.1's pins (placement)
+#   TOP_STRAP_WIDTH     M8 and M9 straps of 2.0 um, centres kept (grid)
+#   SRAM_LEAD           SRAM clock lead target and window at SS, in ps,
+#                       as TARGET:LOW:HIGH
+#                       (placement sees the target, the tree builds to it)
+#   PLACE_SETUP_MARGIN, CTS_SETUP_MARGIN, ROUTE_SETUP_MARGIN
+#                       setup repair margins in ps
+#   LEAF_LIMIT          farthest register group from its clock buffer (tree)
+#   CLOCK_GROUP_DISTANCE
+#                       ungated flops farther than this from their centre get
+#                       a group buffer on the top-level tree; 0 takes all
+FAST_PERIOD := 1000
+FAST_VARS := DPP_PERIOD=$(FAST_PERIOD) PIN_FILE=flow/pins_1_1.tcl TOP_STRAP_WIDTH=2.0 \
+  SRAM_LEAD=110:95:140 PLACE_SETUP_MARGIN=60 CTS_SETUP_MARGIN=25 ROUTE_SETUP_MARGIN=10 LEAF_LIMIT=60 \
+  CLOCK_GROUP_DISTANCE=0
+FAST_FILES := flow/pins_1_1.tcl
+FAST_MAKE = $(MAKE) FLOW_DIR=$(FAST_FLOW_DIR) DESIGN_JSON=$(FAST_DESIGN_JSON) \
+  LEVEL_VARS="$(FAST_VARS)" LEVEL_FILES="$(FAST_FILES)"
+
+.PHONY: fast-source fast-synth fast-place fast fast-gds early-fast fast-bench fast-mutants pins-1-1
+
+fast-source: $(FAST_DESIGN_JSON)
+
+# The sources are copied and patched like the ECO levels', and the clock in
+# design.json is set to the grade's period.
+$(FAST_DESIGN_JSON): $(FAST_PATCHES) $(DESIGN_JSON) $(RTL_FILES) $(wildcard doc/*.rst tb/* tests/cases/* tests/models/*)
+	rm -rf $(FAST_SRC)
+	mkdir -p $(FAST_SRC)
+	cp -r rtl tb tests doc $(DESIGN_JSON) $(FAST_SRC)/
+	for patch in $(FAST_PATCHES); do patch -d $(FAST_SRC) -p1 --no-backup-if-mismatch -s < $$patch; done
+	jq --arg p $(FAST_SRC)/ --argjson period $(FAST_PERIOD) \
+	  '.files |= map($$p + .) | .bench.files |= map($$p + .) | .bench.data |= map($$p + .) | .model = $$p + .model | .spec = $$p + .spec | .clocks[0].period_ns = $$period / 1000 | .clocks[0].target_ns = $$period / 1000' \
+	  $(FAST_SRC)/$(notdir $(DESIGN_JSON)) > $@.new
+	mv $@.new $@
+
+fast-synth: fast-source
+	$(FAST_MAKE) synth
+
+fast-place: fast-source
+	$(FAST_MAKE) place
+
+# The whole flow to the hold-fixed database and its GDS.
+fast: fast-source
+	$(FAST_MAKE) fix gds cts
+
+# release 1.1's pins, written once from its database and kept in flow/.
+pins-1-1:
+	env DB=$(METAL_FLOW_DIR)/9_metal.odb PINS=flow/pins_1_1.tcl $(OPENROAD) scripts/write_pins.tcl
+
+# EARLY SIGN-OFF
+early-fast: fast-synth
+	signoff run $(FAST_SIGNOFF_CONFIG) --early $(FAST_FLOW_DIR)/1_synth.v --out $(CI_DIR)/early_fast
+
+# BENCH
+# The grade's bench is the locked one with the released patches: it runs
+# through sign-off on the grade's sources, with coverage.
+fast-bench: fast-source
+	signoff run $(FAST_SIGNOFF_CONFIG) --only lock,design,bench,coverage --out $(CI_DIR)/fast_bench
+
+# FOOTPRINT AND PINS
+# The grade's abstract must have 1.1's footprint and pins (the NO_CULL
+# level's, release 1.1). scripts/compare_lef_pins.py is first run on 1.1's
+# abstract with the clk pin moved one track, where it must fail.
+FAST_PINS_REPORT := $(FAST_FLOW_DIR)/reports/lef_pins.rpt
+.PHONY: fast-pins fast-pins-moved
+
+fast-pins: fast-pins-moved $(FAST_FLOW_DIR)/handoff/hayange_dpp.lef $(METAL_FLOW_DIR)/handoff/hayange_dpp.lef
+	@mkdir -p $(dir $(FAST_PINS_REPORT))
+	python3 scripts/compare_lef_pins.py $(METAL_FLOW_DIR)/handoff/hayange_dpp.lef \
+	  $(FAST_FLOW_DIR)/handoff/hayange_dpp.lef | tee $(FAST_PINS_REPORT).new
+	@mv $(FAST_PINS_REPORT).new $(FAST_PINS_REPORT)
+
+fast-pins-moved: $(METAL_FLOW_DIR)/handoff/hayange_dpp.lef
+	@mkdir -p $(FAST_DIR)
+	awk '/^  PIN clk$$/ {pin = 1} pin && /RECT/ {$$2 += 0.096; $$4 += 0.096; pin = 0} {print}' $< > $(FAST_DIR)/moved_pin.lef
+	@test "$$(diff $< $(FAST_DIR)/moved_pin.lef | grep -c '^>')" = 1 || { echo "fast-pins-moved: the clk pin was not moved"; exit 1; }
+	python3 scripts/compare_lef_pins.py $< $(FAST_DIR)/moved_pin.lef && code=0 || code=$$?; \
+	  test $$code -eq 1 || { echo "fast-pins-moved: the comparison gave $$code on a moved pin, not 1"; exit 1; }
+
+# PLACEMENT BY PATH CLASS
+# The worst setup slack of each path class on the placed database, with
+# ideal clocks (scripts/path_classes.tcl), for the grade and its levers.
+$(FLOW_DIR)/reports/4_place_classes.rpt: $(FLOW_DIR)/stamps/report scripts/path_classes.tcl
+	env DB=$(FLOW_DIR)/4_place.odb $(OPENROAD) scripts/path_classes.tcl | tee $@.new
+	@mv $@.new $@
+
+fast-classes: fast-source
+	$(FAST_MAKE) $(FAST_FLOW_DIR)/reports/4_place_classes.rpt $(FAST_FLOW_DIR)/reports/4_place_slvt.rpt
+
+# LEVERS
+# Each lever of doc/plan.rst is judged at placement against the grade's
+# settings, in a folder of its own (build/fast_levers/NAME):
+#   no_margin    the released levels' repair (to 0 ps, SLVT freed as in
+#                every level), without the grade's 60 ps placement margin:
+#                the grade before its SLVT lever
+#   area_synth   the platform's area script (abc_area.script, which maps for
+#                delay) in synthesis, with the grade's margin
+FAST_LEVER_no_margin := $(filter-out PLACE_SETUP_MARGIN=%,$(FAST_VARS))
+FAST_LEVER_area_synth := $(FAST_VARS) ABC_SCRIPT=$(FLOW_HOME)/scripts/abc_area.script
+FAST_LEVERS := no_margin area_synth
+.PHONY: fast-classes fast-levers $(addprefix fast-lever-,$(FAST_LEVERS))
+
+fast-levers: $(addprefix fast-lever-,$(FAST_LEVERS))
+
+$(addprefix fast-lever-,$(FAST_LEVERS)): fast-lever-%: fast-source
+	$(MAKE) FLOW_DIR=build/fast_levers/$*/flow DESIGN_JSON=$(FAST_DESIGN_JSON) LEVEL_VARS="$(FAST_LEVER_$*)" \
+	  LEVEL_FILES="$(FAST_FILES)" build/fast_levers/$*/flow/reports/4_place_classes.rpt \
+	  build/fast_levers/$*/flow/reports/4_place_slvt.rpt
