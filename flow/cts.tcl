@@ -236,6 +236,83 @@ proc nearest_tap {taps arrival x y {used {}}} {
   return $best
 }
 
+# UNGATED GROUPS
+# The builder reaches a group buffer as it reaches a clock gate, on a leaf
+# of the top-level tree, and balances that leaf with the gates' inputs. The
+# group buffer's flops then come one buffer and its wires later than the
+# gated flops, and in the 1 GHz grade's first tree they came 40 to 90 ps
+# after the register mean, among them the raster's bin_step, which
+# launches into the earliest-clocked setup stage (runs/fast_clock.rst). The
+# grade (GROUP_LEAD, LEAD:HALF in ps) moves each group buffer, one a round,
+# to the tap that puts its flops' mean arrival LEAD ahead of the register
+# mean, within HALF either side, never to a tap that it had before.
+if {[info exists ::env(GROUP_LEAD)]} {
+  lassign [split $::env(GROUP_LEAD) :] group_lead group_half
+  set group_taps {}
+  foreach tap $taps {
+    if {![string match clock_group_* [[lindex $tap 0] getName]]} {
+      lappend group_taps $tap
+    }
+  }
+  set group_list {}
+  foreach inst [$block getInsts] {
+    if {![string match clock_group_buffer_* [$inst getName]]} continue
+    set input_net [[$inst findITerm A] getNet]
+    set tap {}
+    foreach candidate $group_taps {
+      if {[[lindex $candidate 0] getName] eq [$input_net getName]} {
+        set tap $candidate
+      }
+    }
+    if {$tap eq ""} {
+      error "[$inst getName] is not on a tap of the tree"
+    }
+    set clock_pins {}
+    foreach iterm [[[$inst findITerm Y] getNet] getITerms] {
+      if {[$iterm getIoType] eq "INPUT"} {
+        lappend clock_pins [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+      }
+    }
+    lappend group_list [list $inst $tap $clock_pins]
+  }
+  set group_used [dict create]
+  for {set round 0} {$round < 80} {incr round} {
+    estimate_parasitics -placement
+    set target [expr {[lindex [register_mean] 0] - $group_lead}]
+    set worst -1
+    set worst_miss 0
+    for {set index 0} {$index < [llength $group_list]} {incr index} {
+      set arrivals [lmap pin [lindex $group_list $index 2] {get_property $pin arrival_max_rise}]
+      set arrival [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
+      set miss [expr {abs($arrival - $target) - $group_half}]
+      if {$miss > $worst_miss} {
+        set worst $index
+        set worst_miss $miss
+        set worst_arrival $arrival
+      }
+    }
+    if {$worst < 0} break
+    lassign [lindex $group_list $worst] buffer tap
+    dict lappend group_used $buffer [lindex $tap 0]
+    lassign [$buffer getLocation] x y
+    set tap [nearest_tap $group_taps [expr {[lindex $tap 3] - ($worst_arrival - $target)}] $x $y [dict get $group_used $buffer]]
+    if {$tap eq ""} {
+      error "no tap left for [$buffer getName]"
+    }
+    puts [format "Group round %d: %s flops at %.1f ps against %.1f, new tap with arrival %.1f ps" \
+      $round [$buffer getName] $worst_arrival $target [lindex $tap 3]]
+    set input [$buffer findITerm A]
+    $input disconnect
+    $input connect [lindex $tap 0]
+    lset group_list $worst 1 $tap
+  }
+  if {$worst >= 0} {
+    error "clock groups still outside $group_half ps of their target after $round rounds"
+  }
+  lassign [register_mean] mean first last
+  puts [format "Register clock arrival with the groups moved: mean %.1f ps, %.1f to %.1f ps" $mean $first $last]
+}
+
 set buffer_master [[ord::get_db] findMaster BUFx4f_ASAP7_75t_L]
 set sram_buffers {}
 set used [dict create]
@@ -315,14 +392,17 @@ read_constraints constraints/hayange_dpp_flow.sdc
 # Setup and hold are repaired at both corners together. Delay cells are
 # freed for hold only, where they take fewer cells than buffers. The hold
 # margin of 15 ps covers extraction, which read fast-corner hold up to 9 ps
-# worse than the placement and global-route estimates.
+# worse than the placement and global-route estimates. The 1 GHz grade keeps
+# its setup margin in the hold repair too, so that hold delay cells stay off
+# its near-critical paths: in its first tree one on verdict_ready's path
+# took 86 ps at SS.
 estimate_parasitics -placement
 unset_dont_use $slvt_cells
 repair_timing -setup -repair_tns 100 -max_passes 20 {*}[setup_margin CTS_SETUP_MARGIN]
 set_dont_use $slvt_cells
 set delay_cells [get_lib_cells HB*_ASAP7_75t_L]
 unset_dont_use $delay_cells
-repair_timing -hold -hold_margin 15
+repair_timing -hold -hold_margin 15 {*}[setup_margin CTS_SETUP_MARGIN]
 set_dont_use $delay_cells
 
 # DETAILED PLACEMENT

@@ -27,14 +27,15 @@ report_stage 6_global_route
 
 # REPAIR AT GLOBAL ROUTE
 # Routed wires are longer than the placement estimate, so slew, setup and
-# hold are repaired again with the router's parasitics.
+# hold are repaired again with the router's parasitics. The 1 GHz grade
+# keeps its setup margin in the hold repair too (flow/cts.tcl).
 global_route -start_incremental
 repair_design
 unset_dont_use $slvt_cells
 repair_timing -setup -repair_tns 100 -max_passes 20 {*}[setup_margin ROUTE_SETUP_MARGIN]
 set_dont_use $slvt_cells
 unset_dont_use $delay_cells
-repair_timing -hold -hold_margin 15
+repair_timing -hold -hold_margin 15 {*}[setup_margin ROUTE_SETUP_MARGIN]
 set_dont_use $delay_cells
 detailed_placement
 check_placement -verbose

@@ -18,6 +18,8 @@ FAST_SIGNOFF_DIR := build/signoff/hayange_dpp_fast
 # The grade's settings, each read by the stage named:
 #   DPP_PERIOD          the func clock in ps (constraints/hayange_dpp_func.sdc,
 #                       synthesis)
+#   ABC_SCRIPT          the platform's area script, which maps for delay
+#                       (synthesis lever, doc/plan.rst)
 #   PIN_FILE            release 1.1's pins (placement)
 #   TOP_STRAP_WIDTH     M8 and M9 straps of 2.0 um, centres kept (grid)
 #   SRAM_LEAD           SRAM clock lead target and window at SS, in ps,
@@ -30,9 +32,9 @@ FAST_SIGNOFF_DIR := build/signoff/hayange_dpp_fast
 #                       ungated flops farther than this from their centre get
 #                       a group buffer on the top-level tree; 0 takes all
 FAST_PERIOD := 1000
-FAST_VARS := DPP_PERIOD=$(FAST_PERIOD) PIN_FILE=flow/pins_1_1.tcl TOP_STRAP_WIDTH=2.0 \
-  SRAM_LEAD=110:95:140 PLACE_SETUP_MARGIN=60 CTS_SETUP_MARGIN=25 ROUTE_SETUP_MARGIN=10 LEAF_LIMIT=60 \
-  CLOCK_GROUP_DISTANCE=0
+FAST_VARS := DPP_PERIOD=$(FAST_PERIOD) ABC_SCRIPT=$(FLOW_HOME)/scripts/abc_area.script PIN_FILE=flow/pins_1_1.tcl \
+  TOP_STRAP_WIDTH=2.0 SRAM_LEAD=110:95:140 PLACE_SETUP_MARGIN=60 CTS_SETUP_MARGIN=25 ROUTE_SETUP_MARGIN=10 \
+  LEAF_LIMIT=60 CLOCK_GROUP_DISTANCE=0 GROUP_LEAD=15:10
 FAST_FILES := flow/pins_1_1.tcl
 FAST_MAKE = $(MAKE) FLOW_DIR=$(FAST_FLOW_DIR) DESIGN_JSON=$(FAST_DESIGN_JSON) \
   LEVEL_VARS="$(FAST_VARS)" LEVEL_FILES="$(FAST_FILES)"
@@ -108,16 +110,17 @@ fast-classes: fast-source
 	$(FAST_MAKE) $(FAST_FLOW_DIR)/reports/4_place_classes.rpt $(FAST_FLOW_DIR)/reports/4_place_slvt.rpt
 
 # LEVERS
-# Each lever of doc/plan.rst is judged at placement against the grade's
-# settings, in a folder of its own (build/fast_levers/NAME):
-#   no_margin    the released levels' repair (to 0 ps, SLVT freed as in
-#                every level), without the grade's 60 ps placement margin:
-#                the grade before its SLVT lever
-#   area_synth   the platform's area script (abc_area.script, which maps for
-#                delay) in synthesis, with the grade's margin
-FAST_LEVER_no_margin := $(filter-out PLACE_SETUP_MARGIN=%,$(FAST_VARS))
-FAST_LEVER_area_synth := $(FAST_VARS) ABC_SCRIPT=$(FLOW_HOME)/scripts/abc_area.script
-FAST_LEVERS := no_margin area_synth
+# Each lever of doc/plan.rst is judged at placement, in a folder of its own
+# (build/fast_levers/NAME), against the grade's settings less the levers
+# not yet taken:
+#   base   the released levels' synthesis and repair (to 0 ps, with SLVT
+#          freed as in every level): the grade before any lever
+#   slvt   with the grade's 60 ps placement margin, to which repair takes
+#          SLVT: lever 1
+# The grade itself adds lever 2, the area script in synthesis.
+FAST_LEVER_base := $(filter-out ABC_SCRIPT=% PLACE_SETUP_MARGIN=%,$(FAST_VARS))
+FAST_LEVER_slvt := $(filter-out ABC_SCRIPT=%,$(FAST_VARS))
+FAST_LEVERS := base slvt
 .PHONY: fast-classes fast-levers $(addprefix fast-lever-,$(FAST_LEVERS))
 
 fast-levers: $(addprefix fast-lever-,$(FAST_LEVERS))

@@ -43,9 +43,9 @@ foreach path $paths {
     set class "output ports"
   } elseif {[get_property $start_pin is_port]} {
     set class "input ports"
-  } elseif {[regexp {^(u_[a-z_]+)/.*u_macro/} $name -> unit]} {
+  } elseif {[regexp {^(u_[a-z_]+)[./].*u_macro/} $name -> unit]} {
     set class "$unit macro inputs"
-  } elseif {[regexp {^(u_[a-z_]+)/.*u_macro/} $start -> unit]} {
+  } elseif {[regexp {^(u_[a-z_]+)[./].*u_macro/} $start -> unit]} {
     set class "$unit macro reads"
   } elseif {![regexp {^(u_[a-z_]+)} $name -> class]} {
     set class top
