@@ -76,8 +76,12 @@ puts $channel "set_driving_cell BUFx2_ASAP7_75t_L"
 puts $channel "set_load 3.898"
 close $channel
 # The level chooses the script: the platform's speed script for hayange_dpp
-# and its ECO levels, the grade's own (ABC_SCRIPT) for the 1 GHz grade. The
-# delay target is the level's period (DPP_PERIOD, 1176 ps by default).
+# and its ECO levels, and for the 1 GHz grade the one that ABC_SCRIPT names,
+# the platform's area script, whose 'map -B 0.9' maps for delay and takes
+# the raster's and scorer's carry chains out of MAJ ripples (doc/plan.rst).
+# The delay target is the level's period (DPP_PERIOD, 1176 ps by default),
+# but neither script reads it: at 1000 ps the speed script gave a netlist
+# byte for byte the same as at 1176 ps.
 if {[info exists ::env(ABC_SCRIPT)]} {
   set abc_script $::env(ABC_SCRIPT)
 } else {
