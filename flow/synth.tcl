@@ -77,8 +77,9 @@ puts $channel "set_load 3.898"
 close $channel
 # The level chooses the script: the platform's speed script for hayange_dpp
 # and its ECO levels, and for the 1 GHz grade the one that ABC_SCRIPT names,
-# the platform's area script, whose 'map -B 0.9' maps for delay and takes
-# the raster's and scorer's carry chains out of MAJ ripples (doc/plan.rst).
+# the platform's area script, whose 'map -B 0.9' maps for delay: the
+# raster's setup subtract, a ripple of ten MAJ cells under the speed script,
+# becomes two MAJ cells and a prefix of AO21s (doc/plan.rst).
 # The delay target is the level's period (DPP_PERIOD, 1176 ps by default),
 # but neither script reads it: at 1000 ps the speed script gave a netlist
 # byte for byte the same as at 1176 ps.
