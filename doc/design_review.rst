@@ -6,8 +6,10 @@ requirements and working concrete cases through it: frame sizes against the
 bin numbering, timing budgets against the slow-corner Liberty, reset and clock
 gating against the pipeline, and the flow control against the writer. Every
 fault below was shown by a failing case, and the plan was changed before the
-RTL was written. A second reading of the plan added P1 and P2. Severity S is
-serious and M minor.
+RTL was written. A second reading of the plan added P1 and P2. The plan of
+the 1 GHz speed grade, ``hayange_dpp_fast``, was read the same way before
+the grade's work, against the requirements, the released RTL and bench and
+the budgets, which added G1 to G4. Severity S is serious and M minor.
 
 The "covered by" column names the testbench run (``+test=NAME`` in
 ``design.json``) or the flow run that shows the case.
@@ -137,6 +139,49 @@ The "covered by" column names the testbench run (``+test=NAME`` in
      - ``backpressure`` (random ``verdict_ready``, a model of the writer's
        seven-deep delay line that fails on an eighth pair, full rate checked
        with ``verdict_ready`` high); ``workload`` (test rate 100).
+   * - G1
+     - S
+     - 1 GHz grade: a tester stage added under the 7-cycle bound. The
+       verdict queue holds seven verdicts and the registered ``tiler_ready``
+       returns a credit two edges after a verdict leaves, so at a latency
+       of 6 the test pass takes 7 pairs in 8 cycles and the test rate
+       falls below 100%.
+     - The tester closes inside its five stages, or each added stage adds
+       a queue entry and a credit, with the latency within 7.
+     - The locked bench with the released patches on the grade's RTL
+       (``make fast-bench``, sign-off's ``bench`` and gate-level checks of
+       ``hayange_dpp_fast``): test rate 100%, latency at most 7.
+   * - G2
+     - S
+     - 1 GHz grade: a stage ahead of the raster's slot select without an
+       earlier next-bin read makes 5 raster cycles a bin, where the bench
+       requires exactly 64 / ``RASTER_WIDTH`` = 4.
+     - The grade keeps 4 cycles a bin; a raster stage moves the next bin's
+       read one cycle earlier, so only the drain grows.
+     - The bench's ``raster_cycles_per_bin`` figure on the grade's RTL, in
+       the same runs as G1.
+   * - G3
+     - S
+     - 1 GHz grade: a placement target of 5% of the period passes a design
+       at -50 ps with ideal clocks; with the 32 ps that the worst path lost
+       from placement to sign-off at 1176 ps, and no room for useful skew
+       between the raster's stages, it signs off near -80 ps.
+     - A placement target of at least +30 ps at SS with ideal clocks and
+       SLVT allowed; RTL stages where a path stays below it; the clock tree
+       counted as a loss except for the ``bin_step`` group.
+     - The grade's placement record with the worst paths by class, each
+       lever before and after, and its sign-off slack beside it
+       (``runs/fast_grade.rst``).
+   * - G4
+     - S
+     - ``make signoff`` started its sign-off runs together; in run 13 a
+       routing step beside three sign-off runs ran the 47 GB machine out
+       of memory, and a fourth run at once would do the same.
+     - At most three sign-off runs at once, the grade's after the released
+       ones, and no routing or hold fix beside any of them, in the
+       Makefile's ``signoff`` rule.
+     - The release run of all four levels, uninterrupted, from a clean
+       checkout and an empty build folder.
 
 Status
 ------

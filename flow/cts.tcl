@@ -248,16 +248,47 @@ proc nearest_tap {taps arrival x y {used {}}} {
 # mean, within HALF either side, never to a tap that it had before.
 if {[info exists ::env(GROUP_LEAD)]} {
   lassign [split $::env(GROUP_LEAD) :] group_lead group_half
+  # The builder may put buffers under a group buffer: its flops are found
+  # through them, and none of its nets may become its tap.
+  proc group_subtree {net} {
+    set nets {}
+    set sinks {}
+    set queue [list $net]
+    while {[llength $queue]} {
+      set net [lindex $queue 0]
+      set queue [lrange $queue 1 end]
+      lappend nets [$net getName]
+      foreach iterm [$net getITerms] {
+        if {[$iterm getIoType] ne "INPUT"} continue
+        set inst [$iterm getInst]
+        if {[string match BUF* [[$inst getMaster] getName]]} {
+          set output [[$inst findITerm Y] getNet]
+          if {$output ne "NULL"} {
+            lappend queue $output
+          }
+        } else {
+          lappend sinks [get_pins [$inst getName]/[[$iterm getMTerm] getName]]
+        }
+      }
+    }
+    return [list $nets $sinks]
+  }
+  set group_list {}
+  set group_nets {}
+  foreach inst [$block getInsts] {
+    if {![string match clock_group_buffer_* [$inst getName]]} continue
+    lassign [group_subtree [[$inst findITerm Y] getNet]] nets clock_pins
+    lappend group_nets {*}$nets
+    lappend group_list [list $inst [[$inst findITerm A] getNet] $clock_pins]
+  }
   set group_taps {}
   foreach tap $taps {
-    if {![string match clock_group_* [[lindex $tap 0] getName]]} {
+    if {[[lindex $tap 0] getName] ni $group_nets} {
       lappend group_taps $tap
     }
   }
-  set group_list {}
-  foreach inst [$block getInsts] {
-    if {![string match clock_group_buffer_* [$inst getName]]} continue
-    set input_net [[$inst findITerm A] getNet]
+  for {set index 0} {$index < [llength $group_list]} {incr index} {
+    set input_net [lindex $group_list $index 1]
     set tap {}
     foreach candidate $group_taps {
       if {[[lindex $candidate 0] getName] eq [$input_net getName]} {
@@ -265,15 +296,9 @@ if {[info exists ::env(GROUP_LEAD)]} {
       }
     }
     if {$tap eq ""} {
-      error "[$inst getName] is not on a tap of the tree"
+      error "[[lindex $group_list $index 0] getName] is not on a tap of the tree"
     }
-    set clock_pins {}
-    foreach iterm [[[$inst findITerm Y] getNet] getITerms] {
-      if {[$iterm getIoType] eq "INPUT"} {
-        lappend clock_pins [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
-      }
-    }
-    lappend group_list [list $inst $tap $clock_pins]
+    lset group_list $index 1 $tap
   }
   set group_used [dict create]
   for {set round 0} {$round < 80} {incr round} {
