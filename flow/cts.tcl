@@ -243,9 +243,9 @@ proc nearest_tap {taps arrival x y {used {}}} {
 # gated flops, and in the 1 GHz grade's first tree they came 40 to 90 ps
 # after the register mean, among them the raster's bin_step, which
 # launches into the earliest-clocked setup stage (runs/fast_clock.rst). The
-# grade (GROUP_LEAD, LEAD:HALF in ps) moves each group buffer, one a round,
-# to the tap that puts its flops' mean arrival LEAD ahead of the register
-# mean, within HALF either side, never to a tap that it had before.
+# grade (GROUP_LEAD, LEAD:HALF in ps) moves each group buffer to the tap that
+# puts its flops' mean arrival LEAD ahead of the register mean, within HALF
+# either side, never to a tap that it had before.
 if {[info exists ::env(GROUP_LEAD)]} {
   lassign [split $::env(GROUP_LEAD) :] group_lead group_half
   # The builder may put buffers under a group buffer: its flops are found
@@ -300,38 +300,53 @@ if {[info exists ::env(GROUP_LEAD)]} {
     }
     lset group_list $index 1 $tap
   }
+  # A tap's wire adds about 0.002 ps/um^2 (M5, 19 ohm and 0.2 fF a um) and
+  # 0.06 ps/um (the tree buffer's drive) to the group buffer's input. Each
+  # round measures every group, keeps the rest of its delay (its buffer and
+  # its own wires) as measured, and moves each group outside the window to
+  # the unused tap whose arrival with that model comes nearest the target.
+  proc tap_wire {tap x y} {
+    set distance [ord::dbu_to_microns [expr {abs([lindex $tap 1] - $x) + abs([lindex $tap 2] - $y)}]]
+    return [expr {0.002 * $distance * $distance + 0.06 * $distance}]
+  }
   set group_used [dict create]
-  for {set round 0} {$round < 80} {incr round} {
+  for {set round 0} {$round < 20} {incr round} {
     estimate_parasitics -placement
     set target [expr {[lindex [register_mean] 0] - $group_lead}]
-    set worst -1
-    set worst_miss 0
+    set moved 0
     for {set index 0} {$index < [llength $group_list]} {incr index} {
-      set arrivals [lmap pin [lindex $group_list $index 2] {get_property $pin arrival_max_rise}]
+      lassign [lindex $group_list $index] buffer tap clock_pins
+      set arrivals [lmap pin $clock_pins {get_property $pin arrival_max_rise}]
       set arrival [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
-      set miss [expr {abs($arrival - $target) - $group_half}]
-      if {$miss > $worst_miss} {
-        set worst $index
-        set worst_miss $miss
-        set worst_arrival $arrival
+      if {abs($arrival - $target) <= $group_half} continue
+      lassign [$buffer getLocation] x y
+      set own [expr {$arrival - [lindex $tap 3] - [tap_wire $tap $x $y]}]
+      dict lappend group_used $buffer [lindex $tap 0]
+      set best {}
+      set best_miss 1e30
+      foreach candidate $group_taps {
+        if {[lindex $candidate 0] in [dict get $group_used $buffer]} continue
+        set miss [expr {abs([lindex $candidate 3] + [tap_wire $candidate $x $y] + $own - $target)}]
+        if {$miss < $best_miss} {
+          set best $candidate
+          set best_miss $miss
+        }
       }
+      if {$best eq ""} {
+        error "no tap left for [$buffer getName]"
+      }
+      puts [format "Group round %d: %s flops at %.1f ps against %.1f, new tap with arrival %.1f ps, %.1f ps expected" \
+        $round [$buffer getName] $arrival $target [lindex $best 3] \
+        [expr {[lindex $best 3] + [tap_wire $best $x $y] + $own}]]
+      set input [$buffer findITerm A]
+      $input disconnect
+      $input connect [lindex $best 0]
+      lset group_list $index 1 $best
+      incr moved
     }
-    if {$worst < 0} break
-    lassign [lindex $group_list $worst] buffer tap
-    dict lappend group_used $buffer [lindex $tap 0]
-    lassign [$buffer getLocation] x y
-    set tap [nearest_tap $group_taps [expr {[lindex $tap 3] - ($worst_arrival - $target)}] $x $y [dict get $group_used $buffer]]
-    if {$tap eq ""} {
-      error "no tap left for [$buffer getName]"
-    }
-    puts [format "Group round %d: %s flops at %.1f ps against %.1f, new tap with arrival %.1f ps" \
-      $round [$buffer getName] $worst_arrival $target [lindex $tap 3]]
-    set input [$buffer findITerm A]
-    $input disconnect
-    $input connect [lindex $tap 0]
-    lset group_list $worst 1 $tap
+    if {!$moved} break
   }
-  if {$worst >= 0} {
+  if {$moved} {
     error "clock groups still outside $group_half ps of their target after $round rounds"
   }
   lassign [register_mean] mean first last
