@@ -71,10 +71,10 @@ $(STAMPS)/scan: $(FLOW_DIR)/4_place.odb FORCE
 	$(call stamp,$< flow/scan.tcl scripts/scan_chains.tcl $(FLOW_COMMON) $(SDC),$(call level_vars,DPP_PERIOD))
 
 $(STAMPS)/cts: $(FLOW_DIR)/4_scan.odb FORCE
-	$(call stamp,$< flow/cts.tcl flow/corners.tcl $(FLOW_COMMON) $(SDC),$(call level_vars,DPP_PERIOD SRAM_LEAD CTS_SETUP_MARGIN LEAF_LIMIT CLOCK_GROUP_DISTANCE GROUP_LEAD))
+	$(call stamp,$< flow/cts.tcl flow/corners.tcl $(FLOW_COMMON) $(SDC),$(call level_vars,DPP_PERIOD SRAM_LEAD CTS_SETUP_MARGIN LEAF_LIMIT CLOCK_GROUP_DISTANCE GROUP_LEAD SLVT_USED_ONLY))
 
 $(STAMPS)/route: $(FLOW_DIR)/5_cts.odb FORCE
-	$(call stamp,$< flow/route.tcl flow/corners.tcl $(FLOW_COMMON) $(SDC),$(call level_vars,DPP_PERIOD ROUTE_SETUP_MARGIN))
+	$(call stamp,$< flow/route.tcl flow/corners.tcl $(FLOW_COMMON) $(SDC),$(call level_vars,DPP_PERIOD ROUTE_SETUP_MARGIN SLVT_USED_ONLY))
 
 $(STAMPS)/fix: $(FLOW_DIR)/6_route.odb $(REPORTS)/6_route_summary.rpt FORCE
 	$(call stamp,$< $(FLOW_DIR)/6_route.spef flow/fix.tcl flow/reroute.tcl flow/route_held.tcl flow/finish.tcl scripts/def_held.py flow/corners.tcl $(FLOW_COMMON) $(SDC),$(call level_vars,DPP_PERIOD))

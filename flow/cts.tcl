@@ -11,6 +11,20 @@ read_constraints constraints/hayange_dpp_flow.sdc
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* *_ASAP7_75t_R ICG* DFF* SDF*_SL SDFL* DHL* DLL*}
 set slvt_cells [get_lib_cells *_ASAP7_75t_SL]
 set_dont_use $slvt_cells
+# The 1 GHz grade (SLVT_USED_ONLY) frees only the SLVT twins of the cells
+# that the flow uses: with every SLVT cell freed, the route stage's setup
+# repair of its first build swapped two buffers of a raster path for SLVT
+# delay cells (HB3xp67, HB2xp67), which left that path at -213 ps.
+if {[info exists ::env(SLVT_USED_ONLY)]} {
+  set used_slvt {}
+  foreach cell $slvt_cells {
+    set name [get_property $cell name]
+    if {![regexp {x1p|xp|^ICG|^DFF|^SDFL|^DHL|^DLL|^HB} $name]} {
+      lappend used_slvt $cell
+    }
+  }
+  set slvt_cells $used_slvt
+}
 
 # The platform's clock wire estimate is 51 ohm/um. The tree is routed on
 # M4 to M7, so M5 is the better estimate.
@@ -302,51 +316,70 @@ if {[info exists ::env(GROUP_LEAD)]} {
   }
   # A tap's wire adds about 0.002 ps/um^2 (M5, 19 ohm and 0.2 fF a um) and
   # 0.06 ps/um (the tree buffer's drive) to the group buffer's input. Each
-  # round measures every group, keeps the rest of its delay (its buffer and
-  # its own wires) as measured, and moves each group outside the window to
-  # the unused tap whose arrival with that model comes nearest the target.
+  # round measures every group, and the one furthest outside the window
+  # keeps the rest of its delay (its buffer and its own wires) as measured
+  # and moves to the unused tap within 60 um whose arrival with that model
+  # comes nearest the target. One group moves a round, since a new load
+  # moves its neighbours on the tap; groups of spare flops alone, which
+  # carry no functional path, are left where the builder put them.
   proc tap_wire {tap x y} {
     set distance [ord::dbu_to_microns [expr {abs([lindex $tap 1] - $x) + abs([lindex $tap 2] - $y)}]]
     return [expr {0.002 * $distance * $distance + 0.06 * $distance}]
   }
+  set functional_groups {}
+  foreach group $group_list {
+    lassign $group buffer tap clock_pins
+    set pins [lsearch -all -inline -not -glob [lmap pin $clock_pins {get_full_name $pin}] spare_*]
+    if {[llength $pins]} {
+      lappend functional_groups [list $buffer $tap [get_pins $pins]]
+    }
+  }
+  puts "Ungated groups: [llength $group_list], [llength $functional_groups] with functional flops"
+  set group_list $functional_groups
   set group_used [dict create]
-  for {set round 0} {$round < 20} {incr round} {
+  for {set round 0} {$round < 60} {incr round} {
     estimate_parasitics -placement
     set target [expr {[lindex [register_mean] 0] - $group_lead}]
-    set moved 0
+    set worst -1
+    set worst_miss 0
     for {set index 0} {$index < [llength $group_list]} {incr index} {
-      lassign [lindex $group_list $index] buffer tap clock_pins
-      set arrivals [lmap pin $clock_pins {get_property $pin arrival_max_rise}]
+      set arrivals [lmap pin [lindex $group_list $index 2] {get_property $pin arrival_max_rise}]
       set arrival [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
-      if {abs($arrival - $target) <= $group_half} continue
-      lassign [$buffer getLocation] x y
-      set own [expr {$arrival - [lindex $tap 3] - [tap_wire $tap $x $y]}]
-      dict lappend group_used $buffer [lindex $tap 0]
-      set best {}
-      set best_miss 1e30
-      foreach candidate $group_taps {
-        if {[lindex $candidate 0] in [dict get $group_used $buffer]} continue
-        set miss [expr {abs([lindex $candidate 3] + [tap_wire $candidate $x $y] + $own - $target)}]
-        if {$miss < $best_miss} {
-          set best $candidate
-          set best_miss $miss
-        }
+      set miss [expr {abs($arrival - $target) - $group_half}]
+      if {$miss > $worst_miss} {
+        set worst $index
+        set worst_miss $miss
+        set worst_arrival $arrival
       }
-      if {$best eq ""} {
-        error "no tap left for [$buffer getName]"
-      }
-      puts [format "Group round %d: %s flops at %.1f ps against %.1f, new tap with arrival %.1f ps, %.1f ps expected" \
-        $round [$buffer getName] $arrival $target [lindex $best 3] \
-        [expr {[lindex $best 3] + [tap_wire $best $x $y] + $own}]]
-      set input [$buffer findITerm A]
-      $input disconnect
-      $input connect [lindex $best 0]
-      lset group_list $index 1 $best
-      incr moved
     }
-    if {!$moved} break
+    if {$worst < 0} break
+    lassign [lindex $group_list $worst] buffer tap
+    lassign [$buffer getLocation] x y
+    set own [expr {$worst_arrival - [lindex $tap 3] - [tap_wire $tap $x $y]}]
+    dict lappend group_used $buffer [lindex $tap 0]
+    set best {}
+    set best_miss 1e30
+    foreach candidate $group_taps {
+      if {[lindex $candidate 0] in [dict get $group_used $buffer]} continue
+      if {[ord::dbu_to_microns [expr {abs([lindex $candidate 1] - $x) + abs([lindex $candidate 2] - $y)}]] > 60} continue
+      set miss [expr {abs([lindex $candidate 3] + [tap_wire $candidate $x $y] + $own - $target)}]
+      if {$miss < $best_miss} {
+        set best $candidate
+        set best_miss $miss
+      }
+    }
+    if {$best eq ""} {
+      error "no tap left within 60 um of [$buffer getName]"
+    }
+    puts [format "Group round %d: %s flops at %.1f ps against %.1f, new tap with arrival %.1f ps, %.1f ps expected" \
+      $round [$buffer getName] $worst_arrival $target [lindex $best 3] \
+      [expr {[lindex $best 3] + [tap_wire $best $x $y] + $own}]]
+    set input [$buffer findITerm A]
+    $input disconnect
+    $input connect [lindex $best 0]
+    lset group_list $worst 1 $best
   }
-  if {$moved} {
+  if {$worst >= 0} {
     error "clock groups still outside $group_half ps of their target after $round rounds"
   }
   lassign [register_mean] mean first last

@@ -13,6 +13,20 @@ read_constraints constraints/hayange_dpp_flow.sdc
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* *_ASAP7_75t_R ICG* DFF* SDF*_SL SDFL* DHL* DLL*}
 set slvt_cells [get_lib_cells *_ASAP7_75t_SL]
 set_dont_use $slvt_cells
+# The 1 GHz grade (SLVT_USED_ONLY) frees only the SLVT twins of the cells
+# that the flow uses: with every SLVT cell freed, the route stage's setup
+# repair of its first build swapped two buffers of a raster path for SLVT
+# delay cells (HB3xp67, HB2xp67), which left that path at -213 ps.
+if {[info exists ::env(SLVT_USED_ONLY)]} {
+  set used_slvt {}
+  foreach cell $slvt_cells {
+    set name [get_property $cell name]
+    if {![regexp {x1p|xp|^ICG|^DFF|^SDFL|^DHL|^DLL|^HB} $name]} {
+      lappend used_slvt $cell
+    }
+  }
+  set slvt_cells $used_slvt
+}
 set delay_cells [get_lib_cells HB*_ASAP7_75t_L]
 
 # GLOBAL ROUTE
