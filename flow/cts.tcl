@@ -318,8 +318,8 @@ if {[info exists ::env(GROUP_LEAD)]} {
   # 0.06 ps/um (the tree buffer's drive) to the group buffer's input. Each
   # round measures every group, and the one furthest outside the window
   # keeps the rest of its delay (its buffer and its own wires) as measured
-  # and moves to the unused tap within 60 um whose arrival with that model
-  # comes nearest the target. One group moves a round, since a new load
+  # and moves to the unused tap within 60 um (or, with none there, anywhere)
+  # whose arrival with that model comes nearest the target. One group moves a round, since a new load
   # moves its neighbours on the tap; groups of spare flops alone, which
   # carry no functional path, are left where the builder put them.
   proc tap_wire {tap x y} {
@@ -358,18 +358,21 @@ if {[info exists ::env(GROUP_LEAD)]} {
     set own [expr {$worst_arrival - [lindex $tap 3] - [tap_wire $tap $x $y]}]
     dict lappend group_used $buffer [lindex $tap 0]
     set best {}
-    set best_miss 1e30
-    foreach candidate $group_taps {
-      if {[lindex $candidate 0] in [dict get $group_used $buffer]} continue
-      if {[ord::dbu_to_microns [expr {abs([lindex $candidate 1] - $x) + abs([lindex $candidate 2] - $y)}]] > 60} continue
-      set miss [expr {abs([lindex $candidate 3] + [tap_wire $candidate $x $y] + $own - $target)}]
-      if {$miss < $best_miss} {
-        set best $candidate
-        set best_miss $miss
+    foreach reach {60 1e9} {
+      set best_miss 1e30
+      foreach candidate $group_taps {
+        if {[lindex $candidate 0] in [dict get $group_used $buffer]} continue
+        if {[ord::dbu_to_microns [expr {abs([lindex $candidate 1] - $x) + abs([lindex $candidate 2] - $y)}]] > $reach} continue
+        set miss [expr {abs([lindex $candidate 3] + [tap_wire $candidate $x $y] + $own - $target)}]
+        if {$miss < $best_miss} {
+          set best $candidate
+          set best_miss $miss
+        }
       }
+      if {$best ne ""} break
     }
     if {$best eq ""} {
-      error "no tap left within 60 um of [$buffer getName]"
+      error "no tap left for [$buffer getName]"
     }
     puts [format "Group round %d: %s flops at %.1f ps against %.1f, new tap with arrival %.1f ps, %.1f ps expected" \
       $round [$buffer getName] $worst_arrival $target [lindex $best 3] \
