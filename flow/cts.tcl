@@ -317,14 +317,26 @@ if {[info exists ::env(GROUP_LEAD)]} {
   # A tap's wire adds about 0.002 ps/um^2 (M5, 19 ohm and 0.2 fF a um) and
   # 0.06 ps/um (the tree buffer's drive) to the group buffer's input. Each
   # round measures every group, and the one furthest outside the window
-  # keeps the rest of its delay (its buffer and its own wires) as measured
-  # and moves to the unused tap within 60 um (or, with none there, anywhere)
-  # whose arrival with that model comes nearest the target. One group moves a round, since a new load
-  # moves its neighbours on the tap; groups of spare flops alone, which
-  # carry no functional path, are left where the builder put them.
+  # keeps the rest of its delay (its buffer and its own wires, as measured
+  # on the last tap within 30 um) and moves to the untried tap within 60 um
+  # (or, with none there, anywhere) whose arrival with that model comes
+  # nearest the target. One group moves a round, since a new load moves its
+  # neighbours on the tap. Taps come in levels of the tree, so a group may
+  # find none inside the window: after the rounds each group goes back to
+  # the tap on which it came nearest the target, and the stage stops only
+  # if a group's flops then come more than 10 ps after the register mean.
+  # Groups of spare flops alone, which carry no functional path, are left
+  # where the builder put them.
   proc tap_wire {tap x y} {
     set distance [ord::dbu_to_microns [expr {abs([lindex $tap 1] - $x) + abs([lindex $tap 2] - $y)}]]
     return [expr {0.002 * $distance * $distance + 0.06 * $distance}]
+  }
+  proc tap_distance {tap x y} {
+    return [ord::dbu_to_microns [expr {abs([lindex $tap 1] - $x) + abs([lindex $tap 2] - $y)}]]
+  }
+  proc group_arrival {clock_pins} {
+    set arrivals [lmap pin $clock_pins {get_property $pin arrival_max_rise}]
+    return [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
   }
   set functional_groups {}
   foreach group $group_list {
@@ -336,54 +348,82 @@ if {[info exists ::env(GROUP_LEAD)]} {
   }
   puts "Ungated groups: [llength $group_list], [llength $functional_groups] with functional flops"
   set group_list $functional_groups
-  set group_used [dict create]
-  for {set round 0} {$round < 60} {incr round} {
+  set tried [dict create]
+  set own [dict create]
+  set best [dict create]
+  for {set round 0} {$round < 40} {incr round} {
     estimate_parasitics -placement
     set target [expr {[lindex [register_mean] 0] - $group_lead}]
     set worst -1
     set worst_miss 0
     for {set index 0} {$index < [llength $group_list]} {incr index} {
-      set arrivals [lmap pin [lindex $group_list $index 2] {get_property $pin arrival_max_rise}]
-      set arrival [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
-      set miss [expr {abs($arrival - $target) - $group_half}]
-      if {$miss > $worst_miss} {
+      lassign [lindex $group_list $index] buffer tap clock_pins
+      set arrival [group_arrival $clock_pins]
+      set miss [expr {abs($arrival - $target)}]
+      if {![dict exists $best $buffer] || $miss < [lindex [dict get $best $buffer] 1]} {
+        dict set best $buffer [list $tap $miss]
+      }
+      lassign [$buffer getLocation] x y
+      if {[tap_distance $tap $x $y] <= 30 || ![dict exists $own $buffer]} {
+        dict set own $buffer [expr {$arrival - [lindex $tap 3] - [tap_wire $tap $x $y]}]
+      }
+      if {$miss - $group_half > $worst_miss} {
         set worst $index
-        set worst_miss $miss
+        set worst_miss [expr {$miss - $group_half}]
         set worst_arrival $arrival
       }
     }
     if {$worst < 0} break
     lassign [lindex $group_list $worst] buffer tap
     lassign [$buffer getLocation] x y
-    set own [expr {$worst_arrival - [lindex $tap 3] - [tap_wire $tap $x $y]}]
-    dict lappend group_used $buffer [lindex $tap 0]
-    set best {}
+    dict lappend tried $buffer [lindex $tap 0]
+    set choice {}
     foreach reach {60 1e9} {
-      set best_miss 1e30
+      set choice_miss 1e30
       foreach candidate $group_taps {
-        if {[lindex $candidate 0] in [dict get $group_used $buffer]} continue
-        if {[ord::dbu_to_microns [expr {abs([lindex $candidate 1] - $x) + abs([lindex $candidate 2] - $y)}]] > $reach} continue
-        set miss [expr {abs([lindex $candidate 3] + [tap_wire $candidate $x $y] + $own - $target)}]
-        if {$miss < $best_miss} {
-          set best $candidate
-          set best_miss $miss
+        if {[lindex $candidate 0] in [dict get $tried $buffer]} continue
+        if {[tap_distance $candidate $x $y] > $reach} continue
+        set miss [expr {abs([lindex $candidate 3] + [tap_wire $candidate $x $y] + [dict get $own $buffer] - $target)}]
+        if {$miss < $choice_miss} {
+          set choice $candidate
+          set choice_miss $miss
         }
       }
-      if {$best ne ""} break
+      if {$choice ne ""} break
     }
-    if {$best eq ""} {
-      error "no tap left for [$buffer getName]"
-    }
+    if {$choice eq ""} break
     puts [format "Group round %d: %s flops at %.1f ps against %.1f, new tap with arrival %.1f ps, %.1f ps expected" \
-      $round [$buffer getName] $worst_arrival $target [lindex $best 3] \
-      [expr {[lindex $best 3] + [tap_wire $best $x $y] + $own}]]
+      $round [$buffer getName] $worst_arrival $target [lindex $choice 3] \
+      [expr {[lindex $choice 3] + [tap_wire $choice $x $y] + [dict get $own $buffer]}]]
     set input [$buffer findITerm A]
     $input disconnect
-    $input connect [lindex $best 0]
-    lset group_list $worst 1 $best
+    $input connect [lindex $choice 0]
+    lset group_list $worst 1 $choice
   }
-  if {$worst >= 0} {
-    error "clock groups still outside $group_half ps of their target after $round rounds"
+  # Each group on the tap where it came nearest the target.
+  for {set index 0} {$index < [llength $group_list]} {incr index} {
+    lassign [lindex $group_list $index] buffer tap
+    set best_tap [lindex [dict get $best $buffer] 0]
+    if {[lindex $best_tap 0] ne [lindex $tap 0]} {
+      set input [$buffer findITerm A]
+      $input disconnect
+      $input connect [lindex $best_tap 0]
+      lset group_list $index 1 $best_tap
+    }
+  }
+  estimate_parasitics -placement
+  set mean [lindex [register_mean] 0]
+  set late {}
+  foreach group $group_list {
+    lassign $group buffer tap clock_pins
+    set arrival [group_arrival $clock_pins]
+    puts [format "Group %s: %d flops at %.1f ps, %.1f ps from the register mean" [$buffer getName] [llength $clock_pins] $arrival [expr {$arrival - $mean}]]
+    if {$arrival > $mean + 10} {
+      lappend late [$buffer getName]
+    }
+  }
+  if {[llength $late]} {
+    error "clock groups more than 10 ps after the register mean: $late"
   }
   lassign [register_mean] mean first last
   puts [format "Register clock arrival with the groups moved: mean %.1f ps, %.1f to %.1f ps" $mean $first $last]
