@@ -134,6 +134,46 @@ detailed_placement
 clock_tree_synthesis -root_buf BUFx12_ASAP7_75t_L -buf_list {BUFx12_ASAP7_75t_L} \
   -sink_clustering_enable -apply_ndr none
 set_propagated_clock [all_clocks]
+
+# LEAF BUFFERS
+# The builder leaves some leaf buffers far from their registers: in the
+# 1 GHz grade's run 15, leaves of the rank's stage 5 and the scorer's stage
+# 4 drove registers up to 62 um away from the edge of their cluster, and
+# their clock pins saw 90 ps of slew at TT against the limit of 60. The
+# grade (LEAF_CENTRE, in um) moves each leaf buffer whose registers' centre
+# lies farther than that from it onto that centre, before anything else is
+# measured on the tree.
+if {[info exists ::env(LEAF_CENTRE)]} {
+  set moved_leaves 0
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK"} continue
+    set driver ""
+    set sum_x 0
+    set sum_y 0
+    set registers 0
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {[$iterm getIoType] eq "OUTPUT"} {
+        set driver $inst
+      } elseif {[string match SDF* [[$inst getMaster] getName]]} {
+        lassign [$inst getLocation] x y
+        incr sum_x $x
+        incr sum_y $y
+        incr registers
+      }
+    }
+    if {$driver eq "" || !$registers || ![string match clkbuf_* [$driver getName]]} continue
+    set centre_x [expr {$sum_x / $registers}]
+    set centre_y [expr {$sum_y / $registers}]
+    lassign [$driver getLocation] x y
+    if {[ord::dbu_to_microns [expr {abs($centre_x - $x) + abs($centre_y - $y)}]] > $::env(LEAF_CENTRE)} {
+      $driver setLocation $centre_x $centre_y
+      incr moved_leaves
+    }
+  }
+  detailed_placement
+  puts "Leaf buffers moved to their registers' centre: $moved_leaves"
+}
 estimate_parasitics -placement
 
 # LEAF DISTANCE
@@ -295,12 +335,59 @@ if {[info exists ::env(GROUP_LEAD)]} {
     lappend group_nets {*}$nets
     lappend group_list [list $inst [[$inst findITerm A] getNet] $clock_pins]
   }
+  # PORT REGISTERS
+  # Sign-off holds registers on port paths within 5% of the period (50 ps)
+  # of the register mean. In run 15 the scan chains' ends, which the
+  # stitching takes near the scan pins from the depth write registers,
+  # came 51 to 73 ps early under the raster's depth gate. With
+  # GATE_PORT_BALANCE the grade also moves each clock gate whose subtree
+  # holds port registers, like a group, by those registers' mean arrival.
+  if {[info exists ::env(GATE_PORT_BALANCE)]} {
+    set data_inputs [get_ports {tiler_* verdict_ready scan_in*}]
+    set data_outputs [get_ports {tiler_ready verdict_valid verdict_data* scan_out*}]
+    set port_registers [dict create]
+    foreach path [find_timing_paths -from $data_inputs -path_delay max -group_path_count 100000 -endpoint_path_count 1] {
+      regexp {^(.*)/[^/]+$} [get_full_name [get_property $path endpoint]] -> name
+      dict set port_registers $name 1
+    }
+    foreach path [find_timing_paths -to $data_outputs -path_delay max -group_path_count 100000 -endpoint_path_count 1] {
+      regexp {^(.*)/[^/]+$} [get_full_name [get_property $path startpoint]] -> name
+      dict set port_registers $name 1
+    }
+    puts "Port registers: [dict size $port_registers]"
+    foreach inst [$block getInsts] {
+      if {![string match ICG* [[$inst getMaster] getName]]} continue
+      lassign [group_subtree [[$inst findITerm GCLK] getNet]] nets clock_pins
+      set pins {}
+      foreach pin $clock_pins {
+        regexp {^(.*)/[^/]+$} [get_full_name $pin] -> name
+        if {[dict exists $port_registers $name]} {
+          lappend pins $pin
+        }
+      }
+      if {[llength $pins]} {
+        puts "Clock gate [$inst getName]: [llength $pins] port registers"
+        lappend group_list [list $inst [[$inst findITerm CLK] getNet] $pins]
+      }
+    }
+  }
   set group_taps {}
   foreach tap $taps {
     if {[[lindex $tap 0] getName] ni $group_nets} {
       lappend group_taps $tap
     }
   }
+  set kept {}
+  foreach entry $group_list {
+    set input_name [[lindex $entry 1] getName]
+    if {[string match ICG* [[[lindex $entry 0] getMaster] getName]] && \
+        ![llength [lsearch -all -inline -exact [lmap tap $group_taps {[lindex $tap 0] getName}] $input_name]]} {
+      puts "Clock gate [[lindex $entry 0] getName] is not on a tap of the tree and stays"
+      continue
+    }
+    lappend kept $entry
+  }
+  set group_list $kept
   for {set index 0} {$index < [llength $group_list]} {incr index} {
     set input_net [lindex $group_list $index 1]
     set tap {}
@@ -333,6 +420,9 @@ if {[info exists ::env(GROUP_LEAD)]} {
   }
   proc tap_distance {tap x y} {
     return [ord::dbu_to_microns [expr {abs([lindex $tap 1] - $x) + abs([lindex $tap 2] - $y)}]]
+  }
+  proc clock_input {inst} {
+    return [$inst findITerm [expr {[string match ICG* [[$inst getMaster] getName]] ? "CLK" : "A"}]]
   }
   proc group_arrival {clock_pins} {
     set arrivals [lmap pin $clock_pins {get_property $pin arrival_max_rise}]
@@ -395,7 +485,7 @@ if {[info exists ::env(GROUP_LEAD)]} {
     puts [format "Group round %d: %s flops at %.1f ps against %.1f, new tap with arrival %.1f ps, %.1f ps expected" \
       $round [$buffer getName] $worst_arrival $target [lindex $choice 3] \
       [expr {[lindex $choice 3] + [tap_wire $choice $x $y] + [dict get $own $buffer]}]]
-    set input [$buffer findITerm A]
+    set input [clock_input $buffer]
     $input disconnect
     $input connect [lindex $choice 0]
     lset group_list $worst 1 $choice
@@ -405,7 +495,7 @@ if {[info exists ::env(GROUP_LEAD)]} {
     lassign [lindex $group_list $index] buffer tap
     set best_tap [lindex [dict get $best $buffer] 0]
     if {[lindex $best_tap 0] ne [lindex $tap 0]} {
-      set input [$buffer findITerm A]
+      set input [clock_input $buffer]
       $input disconnect
       $input connect [lindex $best_tap 0]
       lset group_list $index 1 $best_tap
