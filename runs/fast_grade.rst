@@ -1,0 +1,147 @@
+The 1 GHz grade, ``hayange_dpp_fast`` (runs 14 and 15)
+======================================================
+
+Runs of the grade's flow (``mk/fast.mk``) on this machine (15 cores, 47 GB),
+at 8 threads a stage, SS (0.63 V, 100 C), func mode at 1000 ps, with scan
+flops, clock gates, 5% derates (10% on the macros) and 35 ps of setup
+uncertainty. Every placement has release 1.1's pins (``flow/pins_1_1.tcl``),
+M8 and M9 straps of 2.0 µm, and the SRAM clock lead of 110 ps seen by
+repair as a negative latency on the macro clock pins. The class figures are
+``scripts/path_classes.tcl`` on each database with ideal clocks; it reads
+the func SDC, not the lead, so the insert cycle's writes (``u_rank macro
+inputs``) are shown with the lead taken off by hand. The levers are those of
+``doc/plan.rst``, section "Speed grade".
+
+Levers at placement (runs 14a, 14b and 15)
+------------------------------------------
+
+``make fast-lever-base`` and ``make fast-lever-slvt`` build the two
+placements before the levers; the grade's own placement is run 15's.
+
+=============================== ================ ================ ================
+                                14a: base        14b: lever 1     15: lever 2
+=============================== ================ ================ ================
+Synthesis script                speed            speed            area
+Placement setup margin          none             60 ps            60 ps
+Cells synthesized               41,945           41,945           57,877
+Cells placed                    44,320           44,410           59,923
+SLVT cells (own check)          58 (0.1%)        1,578 (3.6%)     144 (0.2%)
+Worst setup slack, flow SDC     -1.4 ps          +28.5 ps         +44.9 ps
+Raster                          -0.3             +29.5            +45.1
+Scorer and ``score``            +11.0            +40.9            +44.9
+Tester                          +32.4            +32.4            +55.8
+Insert cycle, 110 ps lead off   +1.0             +44.5            +59.5
+Input ports                     +21.9            +67.4            +60.6
+Output ports                    +97.3            +97.3            +108.6
+=============================== ================ ================ ================
+
+The target of review row G3 is +30 ps. Lever 1 alone stopped at +28.5 ps:
+repair reached +34.1 ps before detailed placement, which took 5.5 ps back,
+and the raster's product stage (``setup_y_delta`` to ``product_y_low``)
+ended at +29.5 ps behind a weak scan flop (145 ps of output slew). Lever 2
+met the target. Its worst raster path to ``setup_x_delta`` has two MAJx2
+cells where run 14b's has a ripple of ten.
+
+The same classes on the synthesized netlists, with no wires (ideal clocks,
+SS, 1000 ps):
+
+=========================== ========== ==========
+Class                       speed      area
+=========================== ========== ==========
+Raster                      +45.4      +140.3
+Scorer (``score`` at top)   +51.7      +145.9
+Tester                      +102.9     +163.0
+Insert cycle, lead off      -11.7      -11.0
+Input ports                 +61.9      +55.8
+Output ports                +210.2     +215.2
+Depth macro reads           +285.3     +403.3
+=========================== ========== ==========
+
+Run 14: lever 1 through the tree (stopped at global route)
+----------------------------------------------------------
+
+Run 14 took run 14b's placement through scan, the tree and global route
+with every ungated flop on a group buffer (``CLOCK_GROUP_DISTANCE`` 0).
+
+- Tree: register arrival at SS 345.0 to 464.3 ps (mean 381.8) by the
+  stage's own estimate. The 27 group buffers (170 flops, spares among
+  them) came up to 90 ps after the mean (``scripts/clock_groups.tcl``:
+  mean 408.0 ps, groups at 400.4 to 498.1 ps). The worst path at SS with the
+  func SDC was -25.6 ps from ``u_raster.bin_step[0]`` (launch 460.3 ps) to
+  ``u_raster.setup_x_delta[0][15]`` (capture 325.4 ps), and
+  ``verdict_ready`` to ``u_verdict.queue_count[0]`` was -16.7 ps behind a
+  hold delay cell (HB4xp67, 86 ps at SS) that the tree stage's hold repair
+  had put on it.
+- Global route: -56.8 ps before repair. The repair's log reached -32.9 ps
+  and then ended at -213.4 ps: it had swapped two buffers of the path from
+  ``u_raster.edge_depth[4]`` to ``depth_write_data[100]`` for SLVT delay
+  cells (HB3xp67 and HB2xp67, 193 and 165 ps), which freeing every SLVT
+  cell had made available. The run was stopped there.
+
+Three causes were fixed for run 15: the ungated groups are balanced against
+the register mean after the tree (``GROUP_LEAD``), hold repair keeps the
+stage's setup margin, and repair frees only the SLVT twins of the cells in
+use (``SLVT_USED_ONLY``).
+
+Run 15: the grade
+-----------------
+
+Run 15 is run 14's flow with lever 2 and the three fixes, from run 15's
+placement above.
+
+Clock tree. Before balancing, register arrival at SS was 370.6 to
+489.8 ps (mean 416.9). The 24 group buffers hold 14 groups with functional
+flops; these were moved over 31 rounds to taps that put them -20.8 to
++0.2 ps from the mean (target 15 ps ahead, within 15 ps). The SRAM taps
+then loaded the tree, and the stage ended at a register mean of 442.9 ps,
+367.7 to 532.1 ps, by ``scripts/clock_groups.tcl``: the functional groups
+at 421.9 to 452.9 ps, the spare-only groups up to 518.2 ps, and the gated
+subtrees from 386.4 ps (the raster's depth stage) to 530.5 ps (the packet
+gate). SRAM clock leads at SS 104.9 to 137.1 ps. After the tree's repair:
+setup at SS +2.2 ps, hold +22.4 ps (SS) and +15.0 ps (FF), with the
+placement estimate.
+
+Routing: global route -39.7 ps before repair, -19.2 ps after it with only
+``u_reset_sync.meta_n`` (the ``rst_n`` bound, as in the released levels'
+global route) below 0; no overflow; detailed route with 0 violations; SS
+setup +11.5 ps with the extracted parasitics. The hold fix left +10.2 ps at
+SS and FF.
+
+Sign-off of run 15 (``signoff run signoff/hayange_dpp_fast.toml -j 8
+--record``): SIGNOFF FAIL, 27 checks passed, ``clocks`` failed.
+
+.. code-block:: text
+
+   FAIL  clocks       6 of 10 items passed, 345 s
+        fail port_skew/func/SS/clk: 0.067746 ns (at most 0.05), depth_write_data[67]$_DFF_P_/CLK at 0.3072, mean 0.375; 4 of 387 port registers over
+        fail slew/func/TT: 90.075 ps (at most 60), record[71]$_DFF_P_/CLK; 36 of 3790 pins over
+        fail port_skew/func/TT/clk: 0.053709 ns (at most 0.05), depth_write_data[67]$_DFF_P_/CLK at 0.2187, mean 0.2724; 2 of 387 port registers over
+        fail slew/shift/TT: 90.075 ps (at most 60), record[71]$_DFF_P_/CLK; 36 of 3790 pins over
+
+Every other check passed: setup at SS +11.5 ps (func), hold +10.2, +10.0
+and +10.0 ps at SS, TT and FF, IR 2.75% on VSS (19.2 mV at score bank 0)
+and 1.83% on VDD, DRC 0, LVS, equivalence, the gate-level bench, power
+119.3 mW at the workload (leakage 2.7 mW, macros 109.7 mW), 57,877 cells
+synthesized and 58,998 placed, utilization 56.6%. The own checks passed
+(SLVT 1.6%, 931 cells).
+
+The two misses, read on the routed database:
+
+- Slew. The 36 pins are the registers of two leaf nets, under the rank's
+  stage-5 gate (23 registers) and the scorer's stage-4 gate (13). Their
+  leaf buffers sat at x = 49.6 µm, at one corner of their registers, which
+  spread up to 62 µm away (read on ``7_fix.odb`` with a short OpenROAD
+  script that is not kept: centre 36 to 57 µm from the buffer). The released
+  database has leaves like them, up to 41 µm from their centre, whose
+  slew stays under the limit.
+- Port skew. Sign-off's 387 port registers include the scan chains' first
+  and last flops. The stitching takes them near the scan pins on the south
+  edge, from the depth write registers, which hang under the raster's
+  depth gate, the earliest subtree of the tree: 7 of them came 51 to 73 ps
+  before the register mean at SS, against 5% of the period (50 ps); at
+  1176 ps the limit was 58.8 ps.
+
+Run 16 fixes both in the tree stage: leaf buffers farther than 10 µm from
+their registers' centre are moved onto it (``LEAF_CENTRE``), and each
+clock gate over port registers is balanced like a group by those registers'
+mean arrival (``GATE_PORT_BALANCE``).

@@ -217,38 +217,64 @@ check, the ECO level's bench and coverage, the DISCARD case on the frozen
 RTL, the metal level's bench and coverage, the NO_CULL case on the discard
 RTL, the four-state reset run in Icarus, the flow through placement (with
 the spares) and its floorplan check, and the early sign-off runs of the
-three levels. The three syntheses (frozen, discard ECO and NO_CULL) run
-beside the benches. With that, CI took 20.6 minutes from a clean clone with
-an empty HOME at commit da65ae7, beside a place-and-route run on the same
-machine. In the same conditions, commit 7599489, whose frozen synthesis
-waited for the benches, took 22.4 minutes; its CI run after the last
-session took 26.4 minutes (1586 s). At commit 318bcea, with no other run of
-ours on the machine, it took 22.6 minutes, its placement step 722 s
-against 505 to 605 s in the two runs before: the time varies with the
-machine's load. The flow
-stops on an unconstrained endpoint, a constraint that matches nothing, an
-illegal macro or an unconnected supply.
+other three levels on their synthesized netlists, the 1 GHz grade's among
+them. The four syntheses (frozen, discard ECO, NO_CULL and the grade's, at
+1000 ps with the area script) run beside the benches. The grade has no RTL
+of its own (its RTL is the NO_CULL level's), so its bench and mutants are
+not run again; `make ci` adds them (`fast-bench`, `fast-mutants`) as soon
+as `fast/` holds a patch. Its last line counts the targets that ran and
+those that failed, from their exit codes, and the target fails with any
+failed: at commit b336019 it printed
+`ci: 19 passed, 0 failed` in 15.4 minutes from a clean clone with an empty
+HOME, beside three place-and-route runs on the same machine, and with an
+unknown target added to the list (`make ci CI_TARGETS="reset-x
+no-such-target"` in that clone, then at commit 5b7a201) it printed `ci: no-such-target failed` and
+`ci: 11 passed, 1 failed` and exited 2. Earlier: 20.6 minutes at commit
+da65ae7 and 22.6 minutes at 318bcea (three syntheses); the time varies with
+the machine's load. The flow stops on an unconstrained endpoint, a
+constraint that matches nothing, an illegal macro or an unconnected supply.
 
-`make signoff` builds the frozen database to the GDS, builds the discard
-ECO on it (`make eco`) and the NO_CULL metal ECO on that (`make metal`),
-runs `signoff run` on `signoff/hayange_dpp.toml`,
-`signoff/hayange_dpp_eco.toml` and `signoff/hayange_dpp_metal_eco.toml`
-side by side and then `scripts/signoff_checks.sh` on the three databases.
-From an empty build folder the flow to the metal ECO took about two hours
-on 15 cores in run 13a (stage times in `runs/signoff_run13.rst`), the three
-sign-off runs side by side about 39 minutes, and the own checks 15. A plain
-`make signoff` reports one check more per level than a run with
-`SIGNOFF_FLAGS=--record`, because the record check then runs: a clean
-checkout of commit 84e0a42 gives 29 and 30 passed, where run 10 (with
-`--record`) gave 28 and 29; run 12 (with `--record`) gave 28, 29 and 29,
-and run 13a (plain) 29, 30 and 30. A failing own check is open when
-`signoff/pending` lists it under its name, and fails the target otherwise.
-`make handoff` writes the views of the three databases and checks them.
+`make signoff` builds and signs off the four levels, in an order that the
+Makefile sets for memory (review row G4; 47 GB and no swap here): first the
+1 GHz grade's layout (`make fast`) beside the released levels' (the frozen
+database to the GDS, the discard ECO on it with `make eco` and the NO_CULL
+metal ECO on that with `make metal`); then `signoff run` on
+`signoff/hayange_dpp.toml`, `signoff/hayange_dpp_eco.toml` and
+`signoff/hayange_dpp_metal_eco.toml` side by side with nothing else
+running; then `signoff run` on `signoff/hayange_dpp_fast.toml` alone, with
+`scripts/signoff_checks.sh` on the four databases beside it. So at most
+three sign-off runs go at once and none beside routing or a hold fix.
+`make release` is `make signoff SIGNOFF_FLAGS=--release` followed by
+`make handoff fast-pins`. From an empty build folder the released levels'
+flow took about two hours in run 13a (stage times in
+`runs/signoff_run13.rst`), each sign-off run about 39 minutes there and
+the grade's 14 minutes at `-j 8` in run 15. No uninterrupted `make signoff`
+of the four levels has been run yet. A plain `make signoff` reports one
+check more per level than a run with `SIGNOFF_FLAGS=--record`, because the
+record check then runs: run 13a (plain) gave 29, 30 and 30 passed where
+run 12 (with `--record`) gave 28, 29 and 29. A failing own check is open
+when `signoff/pending` lists it under its name, and fails the target
+otherwise. `make handoff` writes the views of the four databases and
+checks them; `make fast-pins` compares the grade's abstract with 1.1's
+(`scripts/compare_lef_pins.py`, first seen failing on 1.1's abstract with
+the clock pin moved one track, `make fast-pins-moved`).
+
+The lock check of an older release commit fails: `signoff run` compares
+the project with the lock of today, and the limits files locked after that
+commit are missing there. Run on clones of the release commits, `signoff
+run ... --only lock` reported `1 of 6 locked files are missing or changed:
+signoff/hayange_dpp_fast.limits.toml` at release 1.1 (commit 318bcea) and
+2 of 6 (that file and `signoff/hayange_dpp_metal_eco.limits.toml`) at
+release 1.0 (commit 66734a1). Such a commit still rebuilds its own
+databases, with that one check failing.
 
 Single stages are `make synth`, `floorplan`, `pdn`, `place`, `scan`, `cts`,
-`route`, `fix`, `gds`, `eco`, `metal`, `handoff`, and the checks
+`route`, `fix`, `gds`, `eco`, `metal`, `fast`, `handoff`, and the checks
 `check-floorplan`, `bench`, `mutants`, `reset-x`, `early`, `early-eco`,
-`early-metal`, `metal-bench`, `metal-case-discard` and `own-checks`. Each
+`early-metal`, `early-fast`, `metal-bench`, `metal-case-discard`,
+`fast-bench`, `fast-pins`, `own-checks` and `own-checks-fast`; the grade's
+levers are `make fast-lever-base` and `fast-lever-slvt`
+(`runs/fast_grade.rst`). Each
 stage runs at 8 threads and is redone only when the content of its inputs
 changes. Build products go to `build/`.
 
