@@ -55,6 +55,20 @@ proc replace_once {text pattern replacement} {
 
 set text [read [open $source_file]]
 set text [replace_once $text {^source /opt/signoff/sdc\.tcl\n} ""]
+# The func SDC takes its period from DPP_PERIOD (the 1 GHz grade) or 1176
+# ps. The copy states the level's period as a number, so that it reads in
+# any tool and the released levels' copies stay as they were.
+if {$mode eq "func"} {
+  set block "create_clock -name clk -period \$period \[get_ports clk\]\n"
+  set first [string first "# 1176 ps for hayange_dpp" $text]
+  set last [string first $block $text]
+  if {$first < 0 || $last < $first} {
+    error "the period block of $source_file was not found"
+  }
+  set level_period [expr {[info exists ::env(DPP_PERIOD)] ? $::env(DPP_PERIOD) : 1176}]
+  set text [string replace $text $first [expr {$last + [string length $block] - 1}] \
+    "create_clock -name clk -period $level_period \[get_ports clk\]\n"]
+}
 set reference [join [list \
   "# PORT REFERENCE" \
   "# Port delays count from the register nearest the mean clock arrival on" \
