@@ -97,7 +97,7 @@ fast-pins-moved: $(METAL_FLOW_DIR)/handoff/hayange_dpp.lef
 	@mkdir -p $(FAST_DIR)
 	awk '/^  PIN clk$$/ {pin = 1} pin && /^ *RECT / {$$2 += 0.096; $$4 += 0.096; pin = 0} {print}' $< > $(FAST_DIR)/moved_pin.lef
 	@test "$$(diff $< $(FAST_DIR)/moved_pin.lef | grep -c '^>')" = 1 || { echo "fast-pins-moved: the clk pin was not moved"; exit 1; }
-	@diff $< $(FAST_DIR)/moved_pin.lef | grep -q '^> RECT ' || { echo "fast-pins-moved: the changed line is not the clk pin's shape"; exit 1; }
+	@test -n "$$(diff $< $(FAST_DIR)/moved_pin.lef | grep '^> RECT ')" || { echo "fast-pins-moved: the changed line is not the clk pin's shape"; exit 1; }
 	python3 scripts/compare_lef_pins.py $< $(FAST_DIR)/moved_pin.lef && code=0 || code=$$?; \
 	  test $$code -eq 1 || { echo "fast-pins-moved: the comparison gave $$code on a moved pin, not 1"; exit 1; }
 
