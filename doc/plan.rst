@@ -503,6 +503,20 @@ capture stage is the earliest-clocked of the raster; the paths into the
 counters have hundreds of picoseconds to spare. Groups of spare flops
 alone carry no functional path and stay where the builder put them.
 
+Two more steps came from run 15's sign-off, whose ``clocks`` check failed
+on both. The builder left some leaf buffers at one corner of their
+registers, up to 62 µm from the farthest, so two leaves under the rank's
+stage-5 and the scorer's stage-4 gates gave 90 ps of clock slew at TT
+against 60; the grade moves every leaf buffer farther than 10 µm from its
+registers' centre onto that centre (``LEAF_CENTRE``), before the tree is
+measured. And sign-off holds the registers on port paths within 5% of the
+period of the register mean, 50 ps at 1 GHz (58.8 ps at 1176 ps). Among
+them are the scan chains' first and last flops, which the stitching takes
+near the scan pins from the depth write registers; those hang under the
+raster's depth gate, the earliest subtree, and came 51 to 73 ps early. So
+each clock gate over port registers is moved like a group, by those
+registers' mean arrival (``GATE_PORT_BALANCE``).
+
 The SRAM clock lead is built as in 1.1, to a target of 110 ps at SS within
 95 to 140 ps (``SRAM_LEAD``), nearer the least that fast-corner hold needs
 (at least 50 ps at FF), since every macro input loses it, and placement

@@ -40,10 +40,11 @@ set top_width 1.92
 if {[info exists ::env(TOP_STRAP_WIDTH)]} {
   set top_width $::env(TOP_STRAP_WIDTH)
 }
+# The offset places each strap's centre, so it stays at 2.0 um for every
+# width (run 16 moved it with the width, and its M9 pins moved 0.04 um).
 set top_spacing [expr {3.0 - $top_width}]
-set top_offset [expr {2.0 + (1.92 - $top_width) / 2}]
-add_pdn_stripe -grid core -layer M8 -width $top_width -spacing $top_spacing -pitch 6.0 -offset $top_offset
-add_pdn_stripe -grid core -layer M9 -width $top_width -spacing $top_spacing -pitch 6.0 -offset $top_offset
+add_pdn_stripe -grid core -layer M8 -width $top_width -spacing $top_spacing -pitch 6.0 -offset 2.0
+add_pdn_stripe -grid core -layer M9 -width $top_width -spacing $top_spacing -pitch 6.0 -offset 2.0
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
