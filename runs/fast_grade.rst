@@ -145,3 +145,81 @@ Run 16 fixes both in the tree stage: leaf buffers farther than 10 µm from
 their registers' centre are moved onto it (``LEAF_CENTRE``), and each
 clock gate over port registers is balanced like a group by those registers'
 mean arrival (``GATE_PORT_BALANCE``).
+
+Run 16: the two clock fixes
+---------------------------
+
+Run 16 is run 15's flow from its scan database, with ``LEAF_CENTRE`` 10
+and ``GATE_PORT_BALANCE`` on. The tree stage moved 47 leaf buffers onto
+their registers' centre (the farthest leaf centre then 12.1 µm from its
+buffer), found 388 port registers under eight clock gates and the ungated
+groups, and balanced 22 groups and gates in 40 rounds: every one ended
+-30.2 to +4.1 ps from the register mean, the depth gate's seven port
+registers at +4.1 ps. Global route read -45.3 ps before repair and
+-28.8 ps after it, again on ``u_reset_sync.meta_n`` alone; detailed route
+had 0 violations and +25.3 ps of SS setup; the hold fix left +6.2 ps at FF.
+
+Sign-off (``signoff run signoff/hayange_dpp_fast.toml -j 8 --record``):
+
+.. code-block:: text
+
+   PASS  clocks       10 of 10 items passed, 334 s
+   SIGNOFF PASS hayange_dpp_fast: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+Clock slew at TT 28.8 ps (was 90.1), port skew at SS 32.8 ps (was 67.7, now
+at a spare flop at the end of chain 6), setup at SS +25.3 ps, hold +12.9,
++12.6 and +6.2 ps at SS, TT and FF, IR 2.75% on VSS and 1.83% on VDD,
+power 119.3 mW (leakage 2.7 mW). The own checks passed: SLVT 1.5% (873
+cells), register skew 129.0 ps at SS and 80.8 ps at FF, least SRAM clock
+lead 93.3 ps at SS and 50.5 ps at FF. The register skew is the gated
+subtrees': the raster's bin gate at 354 to 379 ps, the control's packet
+gate at 481 to 483 ps; every ungated group lies between.
+
+The hand-off views of run 16 passed their check (``make handoff-fast``),
+but ``make fast-pins`` failed on them:
+
+.. code-block:: text
+
+   DIFF pin VDD: 44 straps against 44, or a centre line or length moved
+   DIFF pin VSS: 45 straps against 45, or a centre line or length moved
+   LEF PINS FAIL: 2 differences between build/metal_eco/flow/handoff/hayange_dpp.lef and build/fast/flow/handoff/hayange_dpp.lef
+
+Every M9 strap's centre had moved 0.04 µm west: ``flow/pdn.tcl`` moved the
+offset with the width, but the offset places the centre. Run 17 keeps the
+offset at 2.0 µm.
+
+The released levels in this session
+-----------------------------------
+
+The grade's settings reach the shared scripts only through ``LEVEL_VARS``,
+which the released levels leave empty. To see that the scripts' changes
+leave the released databases as they were, ``make gds fix eco metal`` ran
+in this session's build folder, on a new machine and from an empty folder,
+with the shared scripts of this session (the tree stage was rerun later with
+the final ``flow/cts.tcl`` and gave a byte-identical ``5_cts.odb``). No
+checksum of run 13's databases had been kept, so what can be compared with
+run 13 is what was committed from it: the three layout pictures
+(``runs/hayange_dpp_routed.png``, ``hayange_dpp_eco_routed.png`` and
+``hayange_dpp_metal_eco_routed.png``) are byte for byte those of
+``reports/7_fix.png``, ``8_eco.png`` and ``9_metal.png``, and the stage
+summaries give run 12's figures (setup at SS +12.3, +12.4 and +12.4 ps).
+The sign-off runs of the released levels were not run in this session.
+
+The checksums, kept from now on (SHA-256; the GDS files also hold their
+write time, so theirs change with every run):
+
+.. code-block:: text
+
+   e7531776d9625d0beef72dec30a64fda96054d94f9800243d51da35f5cf32e6b  build/flow/7_fix.odb
+   2cd6011f7450c6661af216bb22a19ce48ea5b6b37e30f83d9a3c89b935da0435  build/eco/flow/8_eco.odb
+   f4b7a53281cd80459b50960612070a017bd8e79de2f2ea8878dcfbc3913a3e6d  build/metal_eco/flow/9_metal.odb
+   3fa9afffca3aaf1f84a55e6723f6facc9ded8b387b5cd76e3792a2b77002e7e6  build/flow/7_final.gds
+   938a234413c9c4fb10e0afe3d3686dba9faab79f7530b4d19afa6e50818b5102  build/eco/flow/8_eco.gds
+   58613e6b9ff586a89c3fedc6ba2ce6f5849cc5a3834bcc3dbecaa1ba1c068d86  build/metal_eco/flow/9_metal.gds
+
+``make handoff-metal`` then wrote 1.1's views again and their check passed
+(``handoff_check_slow.rpt`` and ``handoff_check_fast.rpt``: VIEWS PASS, no
+FAIL line). Its first try failed: the func SDC copy carried
+the new period block, which does not read back (``can't read "period"``).
+``flow/handoff_sdc.tcl`` now writes the period as a number, so the copy is
+1.1's text again.

@@ -44,6 +44,12 @@ Run RTL          Stage      WNS (ps)   TNS (ps)   Hold (ps)  Overflow DRC   Area
     spares
     ECO          ECO        +12.4      0          +5.5 FF    0        0     23,379     ``signoff_run13``
     NO_CULL      metal ECO  +12.4      0          +5.2 FF    0        0     23,379     ``signoff_run13``
+14a fast, speed  placement  -1.4       n/a        n/a        n/a      n/a   n/a        ``fast_grade``
+14b fast, speed  placement  +28.5      n/a        n/a        n/a      n/a   n/a        ``fast_grade``
+14  fast, speed  tree       -25.6      n/a        n/a        n/a      n/a   n/a        ``fast_grade``
+15  fast, area   placement  +44.9      n/a        n/a        n/a      n/a   n/a        ``fast_grade``
+15  fast, area   hold fix   +11.5      0          +10.0 FF   0        0     24,903     ``fast_grade``
+16  fast, area   hold fix   +25.3      0          +6.2 FF    0        0     24,888     ``fast_grade``
 === ============ ========== ========== ========== ========== ======== ===== ========== ========================
 
 Runs 1 and 2 were made on working copies of the raster between the first
@@ -66,6 +72,15 @@ and ``signoff run --release`` at each level. Its databases are run 12's,
 byte for byte, so its rows repeat run 12's figures. A second clone (13b,
 commit 7b71392) was stopped at the hold fix. The record is
 ``signoff_run13.rst``.
+
+Runs 14 to 17 are the 1 GHz grade, ``hayange_dpp_fast`` (release 1.1's
+function, NO_CULL RTL, at 1000 ps; "speed" and "area" name the synthesis
+script), built by ``mk/fast.mk`` in this session's build folder; their WNS
+is at 1000 ps, and their area is sign-off's cell area plus the macros'
+17,977 µm². Run 14 stopped at global route, run 15 signed off with one
+check failed (``clocks``), run 16 passed sign-off but its M9 pins had moved.
+Their record is ``fast_grade.rst``; the released levels' rebuild in the
+same session is at its end.
 
 From run 9 on, each run has two rows: the frozen database and the discard
 ECO built on it (RTL 44bca3e with ``eco/rtl.patch``). Run 9's ECO row failed
