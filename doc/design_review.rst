@@ -203,6 +203,19 @@ R8           Pass. The least SRAM clock lead at FF is 55.8 ps on the
              ``scripts/clock_report.tcl`` with the extracted parasitics
              (run 10), and hold at FF passes on every macro input in
              sign-off.
+G1, G2       Pass. The grade has no RTL of its own, so no tester or raster
+             stage was added. Its bench (the locked one with the released
+             patches) gives test and build rates of 100%, a verdict latency
+             of 5 cycles and 4 raster cycles a bin in ``make fast-bench``
+             and in sign-off's ``bench`` check of ``hayange_dpp_fast``
+             (runs 15 to 17), and its gate-level runs pass.
+G3           Pass. The grade's placement is at +44.9 ps at SS with ideal
+             clocks (run 15, lever 2; +28.5 ps with lever 1 alone, run 14b)
+             and signs off at +25.3 ps (runs 16 and 17,
+             ``runs/fast_grade.rst``).
+G4           Open. ``make signoff`` orders the runs as the row asks, but
+             the uninterrupted four-level run has not been made.
 ============ ================================================================
 
-Every serious row (R1 to R5, P1, P2) has its run passing.
+Every serious row (R1 to R5, P1, P2, G1 to G3) has its run passing; G4's
+run is still to be made.

@@ -294,9 +294,9 @@ proc nearest_tap {taps arrival x y {used {}}} {
 # The builder reaches a group buffer as it reaches a clock gate, on a leaf
 # of the top-level tree, and balances that leaf with the gates' inputs. The
 # group buffer's flops then come one buffer and its wires later than the
-# gated flops, and in the 1 GHz grade's first tree they came 40 to 90 ps
+# gated flops, and in the 1 GHz grade's first tree they came up to 90 ps
 # after the register mean, among them the raster's bin_step, which
-# launches into the earliest-clocked setup stage (runs/fast_clock.rst). The
+# launches into the earliest-clocked setup stage (runs/fast_grade.rst). The
 # grade (GROUP_LEAD, LEAD:HALF in ps) moves each group buffer to the tap that
 # puts its flops' mean arrival LEAD ahead of the register mean, within HALF
 # either side, never to a tap that it had before.

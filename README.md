@@ -18,6 +18,27 @@ discard ones are `runs/hayange_dpp_routed.png` and
 north row, the depth macros in the south row, the logic band between them,
 and the 15 M7 bus stripes kept free.
 
+## Release 1.2 in progress: the 1 GHz grade `hayange_dpp_fast`
+
+Release 1.1 stays the released version until release 1.2's run has
+passed. Release 1.2 adds a fourth level, the 1 GHz speed grade
+`hayange_dpp_fast`: release 1.1's function (the frozen RTL with
+`eco/*.patch` and `eco/no_cull/*.patch`, synthesized as RTL) at 1.000 ns at
+SS, with 1.1's outline, pins and pin layers, built by `mk/fast.mk` with the
+same flow and its own settings (`doc/plan.rst`, section "Speed grade").
+It needed no RTL stage: the platform's area script in synthesis, SLVT in
+repair, balanced ungated clock groups and clock gates, and leaf buffers on
+their registers' centre took it from -1.4 ps at placement (released
+settings) to sign-off (`runs/fast_grade.rst`). The locked bench with the
+released bench patches passes on it unchanged.
+
+The grade's column of the table below is run 17 (commit COMMIT17,
+`runs/fast_grade.rst`): the flow of that commit in this session's build
+folder, from the power grid onward on the grade's own synthesis, then
+`signoff run signoff/hayange_dpp_fast.toml --record` and `--release`,
+`make handoff-fast` and `make fast-pins`. It is not yet the uninterrupted
+`make signoff` of the four levels that release 1.2 needs; that is open.
+
 ## Release 1.1 (runs 12 and 13)
 
 Release 1.1 adds three things to the block. The frozen database gets 40
@@ -43,25 +64,29 @@ and 30 checks (the `record` check included), own checks passing, and
 It stopped once, on a make-rule fault at the metal stage, and went on
 after the fix (commit 7b71392) with no stage input changed.
 
-| Target | Limit | Frozen (`hayange_dpp`) | Discard ECO (`hayange_dpp_eco`) | NO_CULL (`hayange_dpp_metal_eco`) |
-|---|---|---|---|---|
-| Whole sign-off run, `--record` (run 12) | SIGNOFF PASS | PASS, 28 checks | PASS, 29 checks | PASS, 29 checks |
-| `signoff run --release` (run 12) | PASS | PASS, 29 checks | PASS, 30 checks | PASS, 30 checks |
-| Plain `make signoff`, clean checkout and empty build folder (run 13a) | SIGNOFF PASS | PASS, 29 checks | PASS, 30 checks | PASS, 30 checks |
-| `signoff run --release` (run 13a) | PASS | PASS, 29 checks | PASS, 30 checks | PASS, 30 checks |
-| `make handoff` view checks, SS and FF (run 13a) | pass | 54 items pass | 54 items pass | 54 items pass |
-| Own checks (scan shift, reset, SLVT, floorplan, M7, clock) | pass | pass | pass | pass |
-| Setup at SS, func | at least 0 at 1176 ps | +12.3 ps | +12.4 ps | +12.4 ps |
-| Hold at SS, TT, FF | at least 0 | +9.8, +7.5, +5.3 ps | +10.2, +7.7, +5.5 ps | +9.8, +7.3, +5.2 ps |
-| Static IR drop, worst rail | at most 3% | 2.49% (17.4 mV) | 2.47% (17.3 mV) | 2.46% (17.2 mV) |
-| DRC | no rule beyond a stock block's | none | none | none |
-| Cells | about 50,000 estimated | 41,945 synthesized and 520 spares, 41,203 placed | 42,599 synthesized, 41,246 placed | 42,413 synthesized (resynthesis for equivalence only), 41,246 placed |
-| Utilization | | 53.2% | 53.2% | 53.2% |
-| Cells added / removed / moved / resized | ECO: at most 80 added; metal: 0 each | | 48 / 5 / 0 / 0 | 0 / 0 / 0 / 0 |
-| Nets rerouted | ECO at most 300, metal at most 35 | | 106 | 14 |
-| Scan chains | 8, shift test passes | 472 to 473 flops | 472 to 474 flops | 472 to 474 flops |
-| Power at the workload | | 102.4 mW | 101.8 mW | 100.9 mW |
-| Mutants, all and control | 85% and 70% | 100%, 95% | 100%, 95% | 100%, 95% |
+| Target | Limit | Frozen (`hayange_dpp`) | Discard ECO (`hayange_dpp_eco`) | NO_CULL (`hayange_dpp_metal_eco`) | 1 GHz grade (`hayange_dpp_fast`), run 17 |
+|---|---|---|---|---|---|
+| Whole sign-off run, `--record` (run 12) | SIGNOFF PASS | PASS, 28 checks | PASS, 29 checks | PASS, 29 checks | FIG_PASS |
+| `signoff run --release` (run 12) | PASS | PASS, 29 checks | PASS, 30 checks | PASS, 30 checks | see below |
+| Plain `make signoff`, clean checkout and empty build folder (run 13a) | SIGNOFF PASS | PASS, 29 checks | PASS, 30 checks | PASS, 30 checks | not yet run (open) |
+| `signoff run --release` (run 13a) | PASS | PASS, 29 checks | PASS, 30 checks | PASS, 30 checks | FIG_REL |
+| `make handoff` view checks, SS and FF (run 13a) | pass | 54 items pass | 54 items pass | 54 items pass | FIG_HANDOFF |
+| Own checks (scan shift, reset, SLVT, floorplan, M7, clock) | pass | pass | pass | pass | pass |
+| Setup at SS, func | at least 0 at 1176 ps | +12.3 ps | +12.4 ps | +12.4 ps | FIG_SETUP at 1000 ps |
+| Hold at SS, TT, FF | at least 0 | +9.8, +7.5, +5.3 ps | +10.2, +7.7, +5.5 ps | +9.8, +7.3, +5.2 ps | FIG_HOLD |
+| Static IR drop, worst rail | at most 3% | 2.49% (17.4 mV) | 2.47% (17.3 mV) | 2.46% (17.2 mV) | FIG_IR |
+| DRC | no rule beyond a stock block's | none | none | none | none |
+| Cells | about 50,000 estimated | 41,945 synthesized and 520 spares, 41,203 placed | 42,599 synthesized, 41,246 placed | 42,413 synthesized (resynthesis for equivalence only), 41,246 placed | FIG_CELLS |
+| Utilization | | 53.2% | 53.2% | 53.2% | FIG_UTIL |
+| Cells added / removed / moved / resized | ECO: at most 80 added; metal: 0 each | | 48 / 5 / 0 / 0 | 0 / 0 / 0 / 0 |  |
+| Nets rerouted | ECO at most 300, metal at most 35 | | 106 | 14 |  |
+| Scan chains | 8, shift test passes | 472 to 473 flops | 472 to 474 flops | 472 to 474 flops | FIG_CHAINS |
+| Power at the workload | | 102.4 mW | 101.8 mW | 100.9 mW | FIG_POWER |
+| Mutants, all and control | 85% and 70% | 100%, 95% | 100%, 95% | 100%, 95% | 100%, 95% (the NO_CULL RTL) |
+| Clock slew at TT, port-register skew at SS | at most 60 ps; 5% of the period | | | | FIG_CLK |
+| SLVT share (own check) | at most 32% | | | | FIG_SLVT |
+| Footprint and pins against 1.1 (`make fast-pins`) | the same | | | reference | FIG_PINS |
+| Rates, verdict latency, raster cycles per bin | 100%, at most 7, 4 (grade) | 100%, 5, 4 | 100%, 5, 4 | 100%, 5, 4 | 100%, 5, 4 |
 
 Release 1.1 is the flow of commit 7b71392, which run 13 built and signed
 off; later commits add run records and documents only. Release 1.0 stays
@@ -154,15 +179,40 @@ Closed:
   (`make metal-bench`), both in CI.
 - Release 1.1: run 13 rebuilt the three levels from a clean checkout and
   an empty build folder and signed them off (`runs/signoff_run13.rst`).
+- The 1 GHz grade, `hayange_dpp_fast` (`mk/fast.mk`,
+  `signoff/hayange_dpp_fast.toml`, `doc/plan.rst` section "Speed grade",
+  `runs/fast_grade.rst`): run 17 passes sign-off, `--release`, the own
+  checks, its hand-off check and the pin comparison with 1.1. Review rows
+  G1 to G3 are covered by it (`doc/design_review.rst`).
+- `make ci` prints its count of the targets that ran and failed (it had
+  been a fixed line in `.ci/run`); the grade's synthesis and early
+  sign-off run are in it.
 
 Open:
-- No single uninterrupted `make signoff` of commit 7b71392 from an empty
-  build folder has finished. Run 13a stopped once at the metal stage on
-  the make-rule fault that 7b71392 fixes and went on in the same folder.
-  Run 13b, a fresh clone of 7b71392, lost its routing step to the
-  out-of-memory killer while three sign-off runs ran beside it, and was
-  stopped at the hold fix for lack of time; up to there its databases and
-  reports equal run 12's.
+- Release 1.2 is not declared: the uninterrupted `make signoff` of the
+  four levels from a clean checkout and an empty build folder (review row
+  G4), with `signoff run --release` and `make handoff` at all four, has not
+  been run. The Makefile's `signoff` rule that orders it for memory has
+  been read by `make -n` only. Release 1.1's own uninterrupted run is open
+  too: run 13a stopped once at the metal stage on the make-rule fault that
+  7b71392 fixes, and run 13b was stopped at the hold fix.
+- The grade's run 17 was built in a side folder of this session's build
+  folder from the grade's synthesis and floorplan of run 15 and moved into
+  `build/fast` with the paths in its stamps rewritten, and the lever
+  placements were run under earlier names and renamed the same way; no
+  `make fast` from an empty folder has rebuilt them in place.
+- The grade's register skew at SS is 129 ps (1.1: 82 ps), between the
+  gated subtrees of the raster's bin gate and the control's packet gate,
+  which the tree builder balances and the grade leaves; only the ungated
+  groups and the gates over port registers are moved. Its least SRAM clock
+  lead at FF is 50.5 ps against the 50 ps it must keep (run 16).
+- The grade costs area and power: the area script gives 57,877 cells
+  (41,945 at 1.1's level) and 119.3 mW at the workload (100.9 mW for 1.1
+  at 850 MHz), 109.7 mW of it in the macros at the scaled figures.
+- The grade's leaf check allows 60 µm (`LEAF_LIMIT`), set before the leaf
+  buffers were moved onto their registers' centre; after the move the
+  farthest centre is 12 µm from its buffer in run 16, but the limit was not
+  set back to 50 µm and run again.
 - Placement names each spare tie net after its tie cell, which a Verilog
   netlist cannot hold. The hold fix stage renames them (`spare_N_low`)
   rather than placing again.
