@@ -545,4 +545,8 @@ The grade's M8 and M9 straps are 2.0 µm wide (``TOP_STRAP_WIDTH``) where
 1.1's are 1.92 µm, with 1.0 µm spacing, the deck's limits; every strap
 centre stays, since the M9 centres carry the block's power pins. The M7
 pairs in the free stripes and the macro straps are 1.1's. The macro powers
-are the locked ones scaled to 1 GHz (2.95, 1.77 and 1.18 mW).
+are the locked ones scaled to 1 GHz (2.95, 1.77 and 1.18 mW). With them the
+worst static drop is 2.78% on VSS (19.5 mV at score bank 0) and 1.83% on
+VDD in run 17, against 3%; the 1.1 grid gave 2.46% at 850 MHz. The peak is
+where 1.1's was, at the west score banks; with the limit met there, no
+M7 stripe or strap was added beyond the wider M8 and M9 straps.

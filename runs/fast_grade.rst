@@ -223,3 +223,54 @@ FAIL line). Its first try failed: the func SDC copy carried
 the new period block, which does not read back (``can't read "period"``).
 ``flow/handoff_sdc.tcl`` now writes the period as a number, so the copy is
 1.1's text again.
+
+Run 17: the grade as signed off
+-------------------------------
+
+Run 17 is the flow of commit adab0d7 (``make fast``'s settings of that
+commit; later commits change comments and records only), from run 15's
+synthesis and floorplan: power grid with the M8 and M9 offset kept at
+2.0 µm, then placement to the GDS in a side folder, moved into
+``build/fast`` with its stamps' paths rewritten. Placement (+44.9 ps), the
+tree (+6.5 ps with the placement estimate) and global route (-45.3 ps,
+then -28.8 ps on ``u_reset_sync.meta_n`` alone) gave run 16's figures; the
+grid's straps do not reach the cells' rows.
+
+.. code-block:: text
+
+   signoff run signoff/hayange_dpp_fast.toml -j 8 --record --out build/signoff/hayange_dpp_fast
+   SIGNOFF PASS hayange_dpp_fast: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+Setup at SS +25.3 ps at 1000 ps (func) and +53.5 ps (shift); hold +12.9,
++12.6 and +6.2 ps at SS, TT and FF; clock slew 28.8 ps at TT; port-register
+skew 32.8 ps at SS (limit 50); IR 2.78% on VSS (19.5 mV at score bank 0)
+and 1.83% on VDD, the map in ``hayange_dpp_fast_ir_vss.png`` (drawn by
+``scripts/ir_map.py`` from sign-off's VSS voltages: each 1 µm square's
+worst drop, blue for none to red for the worst, macros black); DRC 0, LVS,
+equivalence and the gate-level bench pass; 57,877 cells synthesized and
+58,842 placed, utilization 56.6%; power 119.3 mW at the workload, of which
+leakage 2.7 mW and the macros 109.7 mW at the scaled figures. The own
+checks passed: scan shift through 8 chains of 473 and 474 flops, reset,
+SLVT 1.5% (873 cells), floorplan, M7 and the clock (register skew 129.0 ps
+at SS and 80.8 ps at FF, least SRAM clock lead 93.3 ps at SS and 50.5 ps
+at FF). The worst SS path, with its whole data path, is in
+``paths_fast.rst``; the layout picture is ``hayange_dpp_fast_routed.png``.
+
+``make handoff-fast`` wrote the grade's views and their check passed at SS
+and FF (27 items at each corner, ``FLAT`` and ``VIEWS`` PASS). ``make
+fast-pins`` first ran its check on 1.1's abstract with the clock pin moved
+one track, where it failed as it must, then compared the two abstracts:
+
+.. code-block:: text
+
+   DIFF pin clk: [('M5', 123.648, 0.0, 123.672, 0.084)] against [('M5', 123.744, 0.0, 123.768, 0.084)]
+   LEF PINS FAIL: 1 differences between build/metal_eco/flow/handoff/hayange_dpp.lef and build/fast/moved_pin.lef
+   NOTE pin VDD: 44 straps 1.92 um wide against 2.0 um, centres and lengths equal
+   NOTE pin VSS: 45 straps 1.92 um wide against 2.0 um, centres and lengths equal
+   LEF PINS PASS: SIZE 272.592 BY 170.37, 231 signal pins equal, supply straps on the same centres
+
+Its first version moved the wrong line of the clock pin (the pattern
+matched ``DIRECTION``, which holds ``RECT``) and still failed, for the
+wrong reason; it now moves the shape and checks that the changed line is
+the shape. The released databases' checksums were the same after the power
+grid and tree stages had been rerun with this session's final scripts.

@@ -50,6 +50,7 @@ Run RTL          Stage      WNS (ps)   TNS (ps)   Hold (ps)  Overflow DRC   Area
 15  fast, area   placement  +44.9      n/a        n/a        n/a      n/a   n/a        ``fast_grade``
 15  fast, area   hold fix   +11.5      0          +10.0 FF   0        0     24,903     ``fast_grade``
 16  fast, area   hold fix   +25.3      0          +6.2 FF    0        0     24,888     ``fast_grade``
+17  fast, area   hold fix   +25.3      0          +6.2 FF    0        0     24,888     ``fast_grade``
 === ============ ========== ========== ========== ========== ======== ===== ========== ========================
 
 Runs 1 and 2 were made on working copies of the raster between the first
@@ -78,7 +79,8 @@ function, NO_CULL RTL, at 1000 ps; "speed" and "area" name the synthesis
 script), built by ``mk/fast.mk`` in this session's build folder; their WNS
 is at 1000 ps, and their area is sign-off's cell area plus the macros'
 17,977 µm². Run 14 stopped at global route, run 15 signed off with one
-check failed (``clocks``), run 16 passed sign-off but its M9 pins had moved.
+check failed (``clocks``), run 16 passed sign-off but its M9 pins had moved,
+and run 17, with the pins kept, passed sign-off and ``--release``.
 Their record is ``fast_grade.rst``; the released levels' rebuild in the
 same session is at its end.
 

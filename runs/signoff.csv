@@ -42,7 +42,7 @@ hayange_dpp_fast,core_area_um2,44546.6
 hayange_dpp_fast,die_area_um2,46441.5
 hayange_dpp_fast,excepted_endpoints,4
 hayange_dpp_fast,exceptions,5
-hayange_dpp_fast,hold_slack_ns,0.00624
+hayange_dpp_fast,hold_slack_ns,0.006243
 hayange_dpp_fast,max_delays_ns,0.5
 hayange_dpp_fast,period_ns,1
 hayange_dpp_fast,power_mw,119.262

@@ -32,7 +32,7 @@ their registers' centre took it from -1.4 ps at placement (released
 settings) to sign-off (`runs/fast_grade.rst`). The locked bench with the
 released bench patches passes on it unchanged.
 
-The grade's column of the table below is run 17 (commit COMMIT17,
+The grade's column of the table below is run 17 (commit adab0d7,
 `runs/fast_grade.rst`): the flow of that commit in this session's build
 folder, from the power grid onward on the grade's own synthesis, then
 `signoff run signoff/hayange_dpp_fast.toml --record` and `--release`,
@@ -66,26 +66,26 @@ after the fix (commit 7b71392) with no stage input changed.
 
 | Target | Limit | Frozen (`hayange_dpp`) | Discard ECO (`hayange_dpp_eco`) | NO_CULL (`hayange_dpp_metal_eco`) | 1 GHz grade (`hayange_dpp_fast`), run 17 |
 |---|---|---|---|---|---|
-| Whole sign-off run, `--record` (run 12) | SIGNOFF PASS | PASS, 28 checks | PASS, 29 checks | PASS, 29 checks | FIG_PASS |
+| Whole sign-off run, `--record` (run 12) | SIGNOFF PASS | PASS, 28 checks | PASS, 29 checks | PASS, 29 checks | PASS, 28 checks |
 | `signoff run --release` (run 12) | PASS | PASS, 29 checks | PASS, 30 checks | PASS, 30 checks | see below |
 | Plain `make signoff`, clean checkout and empty build folder (run 13a) | SIGNOFF PASS | PASS, 29 checks | PASS, 30 checks | PASS, 30 checks | not yet run (open) |
 | `signoff run --release` (run 13a) | PASS | PASS, 29 checks | PASS, 30 checks | PASS, 30 checks | FIG_REL |
-| `make handoff` view checks, SS and FF (run 13a) | pass | 54 items pass | 54 items pass | 54 items pass | FIG_HANDOFF |
+| `make handoff` view checks, SS and FF (run 13a) | pass | 54 items pass | 54 items pass | 54 items pass | 54 items pass |
 | Own checks (scan shift, reset, SLVT, floorplan, M7, clock) | pass | pass | pass | pass | pass |
-| Setup at SS, func | at least 0 at 1176 ps | +12.3 ps | +12.4 ps | +12.4 ps | FIG_SETUP at 1000 ps |
-| Hold at SS, TT, FF | at least 0 | +9.8, +7.5, +5.3 ps | +10.2, +7.7, +5.5 ps | +9.8, +7.3, +5.2 ps | FIG_HOLD |
-| Static IR drop, worst rail | at most 3% | 2.49% (17.4 mV) | 2.47% (17.3 mV) | 2.46% (17.2 mV) | FIG_IR |
+| Setup at SS, func | at least 0 at 1176 ps | +12.3 ps | +12.4 ps | +12.4 ps | +25.3 ps at 1000 ps |
+| Hold at SS, TT, FF | at least 0 | +9.8, +7.5, +5.3 ps | +10.2, +7.7, +5.5 ps | +9.8, +7.3, +5.2 ps | +12.9, +12.6, +6.2 ps |
+| Static IR drop, worst rail | at most 3% | 2.49% (17.4 mV) | 2.47% (17.3 mV) | 2.46% (17.2 mV) | 2.78% (VSS, 19.5 mV; VDD 1.83%) |
 | DRC | no rule beyond a stock block's | none | none | none | none |
-| Cells | about 50,000 estimated | 41,945 synthesized and 520 spares, 41,203 placed | 42,599 synthesized, 41,246 placed | 42,413 synthesized (resynthesis for equivalence only), 41,246 placed | FIG_CELLS |
-| Utilization | | 53.2% | 53.2% | 53.2% | FIG_UTIL |
+| Cells | about 50,000 estimated | 41,945 synthesized and 520 spares, 41,203 placed | 42,599 synthesized, 41,246 placed | 42,413 synthesized (resynthesis for equivalence only), 41,246 placed | 57,877 synthesized (area script), 58,842 placed |
+| Utilization | | 53.2% | 53.2% | 53.2% | 56.6% |
 | Cells added / removed / moved / resized | ECO: at most 80 added; metal: 0 each | | 48 / 5 / 0 / 0 | 0 / 0 / 0 / 0 |  |
 | Nets rerouted | ECO at most 300, metal at most 35 | | 106 | 14 |  |
-| Scan chains | 8, shift test passes | 472 to 473 flops | 472 to 474 flops | 472 to 474 flops | FIG_CHAINS |
-| Power at the workload | | 102.4 mW | 101.8 mW | 100.9 mW | FIG_POWER |
+| Scan chains | 8, shift test passes | 472 to 473 flops | 472 to 474 flops | 472 to 474 flops | 473 to 474 flops |
+| Power at the workload | | 102.4 mW | 101.8 mW | 100.9 mW | 119.3 mW (leakage 2.7, macros 109.7) |
 | Mutants, all and control | 85% and 70% | 100%, 95% | 100%, 95% | 100%, 95% | 100%, 95% (the NO_CULL RTL) |
-| Clock slew at TT, port-register skew at SS | at most 60 ps; 5% of the period | | | | FIG_CLK |
-| SLVT share (own check) | at most 32% | | | | FIG_SLVT |
-| Footprint and pins against 1.1 (`make fast-pins`) | the same | | | reference | FIG_PINS |
+| Clock slew at TT, port-register skew at SS | at most 60 ps; 5% of the period | | | | 28.8 ps; 32.8 ps (limit 50) |
+| SLVT share (own check) | at most 32% | | | | 1.5% (873 cells) |
+| Footprint and pins against 1.1 (`make fast-pins`) | the same | | | reference | same outline, 231 signal pins, supply strap centres (straps 2.0 µm wide) |
 | Rates, verdict latency, raster cycles per bin | 100%, at most 7, 4 (grade) | 100%, 5, 4 | 100%, 5, 4 | 100%, 5, 4 | 100%, 5, 4 |
 
 Release 1.1 is the flow of commit 7b71392, which run 13 built and signed
@@ -330,7 +330,7 @@ changes. Build products go to `build/`.
 
 Tools needed, all used where they are installed:
 - `signoff`, the sign-off command of this machine. Only its SIGNOFF PASS
-  counts as signed off. Runs 10 (release 1.0, two levels) and 13 (release 1.1, three levels) are signed off.
+  counts as signed off. Runs 10 (release 1.0, two levels) and 13 (release 1.1, three levels) are signed off, and run 17 signs off the 1 GHz grade, which is not yet released.
 - Yosys with `read_slang`, OpenROAD, KLayout, Verilator 5, Icarus Verilog,
   `jq`, `patch`, Python 3 and GNU make.
 - OpenROAD-flow-scripts' ASAP7 platform under `$FLOW_HOME`, read in place.
@@ -350,8 +350,8 @@ Tools needed, all used where they are installed:
 | `tests/scan_shift/` | scan shift simulation through every chain |
 | `constraints/` | SDC for `func`, `shift`, and the flow's optimisation |
 | `flow/` | Yosys and OpenROAD scripts, one per stage, the ECO and the hand-off views |
-| `mk/` | make rules of the ECO, the benches outside sign-off and the hand-off |
-| `scripts/` | outline sizing, the held-net reroute and the project's own checks |
-| `signoff/` | sign-off configurations of the three levels and their locked limits |
+| `mk/` | make rules of the ECO, the metal ECO, the 1 GHz grade (`mk/fast.mk`), the benches outside sign-off and the hand-off |
+| `scripts/` | outline sizing, the held-net reroute, the project's own checks, the grade's path classes, clock groups, pin writer and LEF pin comparison, and the IR map |
+| `signoff/` | sign-off configurations of the four levels and their locked limits |
 | `doc/` | specification, plan, review table and integration notes |
 | `runs/` | table of runs, run records and the layout pictures |
