@@ -241,7 +241,13 @@ grid's straps do not reach the cells' rows.
    signoff run signoff/hayange_dpp_fast.toml -j 8 --record --out build/signoff/hayange_dpp_fast
    SIGNOFF PASS hayange_dpp_fast: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
 
-Setup at SS +25.3 ps at 1000 ps (func) and +53.5 ps (shift); hold +12.9,
+   signoff run signoff/hayange_dpp_fast.toml --release -j 8 --out build/signoff/release_hayange_dpp_fast
+   PASS  record       19 of 19 items passed, 0 s
+   SIGNOFF PASS hayange_dpp_fast: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+The release run is also what a plain ``make signoff`` gives the grade: 29
+checks, the ``record`` check among them. Nothing was open
+(``signoff/pending`` does not exist). Setup at SS +25.3 ps at 1000 ps (func) and +53.5 ps (shift); hold +12.9,
 +12.6 and +6.2 ps at SS, TT and FF; clock slew 28.8 ps at TT; port-register
 skew 32.8 ps at SS (limit 50); IR 2.78% on VSS (19.5 mV at score bank 0)
 and 1.83% on VDD, the map in ``hayange_dpp_fast_ir_vss.png`` (drawn by
@@ -274,3 +280,10 @@ matched ``DIRECTION``, which holds ``RECT``) and still failed, for the
 wrong reason; it now moves the shape and checks that the changed line is
 the shape. The released databases' checksums were the same after the power
 grid and tree stages had been rerun with this session's final scripts.
+
+Spares. ``flow/spares.tcl`` placed the grade's spares by the plan of the
+1.1 base (``doc/plan.rst``, "Spare cells"), on its own placement: 49 groups
+(46 on the grid, 3 for reach), 637 cells, every scorer, tester and verdict
+register within 19.4 µm of a group. The base of 1.1 has 40 groups and 520
+cells; the grade's larger netlist fills more grid windows. They are counted
+apart from the 57,877 synthesized cells.

@@ -67,16 +67,16 @@ after the fix (commit 7b71392) with no stage input changed.
 | Target | Limit | Frozen (`hayange_dpp`) | Discard ECO (`hayange_dpp_eco`) | NO_CULL (`hayange_dpp_metal_eco`) | 1 GHz grade (`hayange_dpp_fast`), run 17 |
 |---|---|---|---|---|---|
 | Whole sign-off run, `--record` (run 12) | SIGNOFF PASS | PASS, 28 checks | PASS, 29 checks | PASS, 29 checks | PASS, 28 checks |
-| `signoff run --release` (run 12) | PASS | PASS, 29 checks | PASS, 30 checks | PASS, 30 checks | see below |
+| `signoff run --release` (run 12) | PASS | PASS, 29 checks | PASS, 30 checks | PASS, 30 checks | run 17 in the row below |
 | Plain `make signoff`, clean checkout and empty build folder (run 13a) | SIGNOFF PASS | PASS, 29 checks | PASS, 30 checks | PASS, 30 checks | not yet run (open) |
-| `signoff run --release` (run 13a) | PASS | PASS, 29 checks | PASS, 30 checks | PASS, 30 checks | FIG_REL |
+| `signoff run --release` (run 13a) | PASS | PASS, 29 checks | PASS, 30 checks | PASS, 30 checks | PASS, 29 checks (`record` 19 of 19) |
 | `make handoff` view checks, SS and FF (run 13a) | pass | 54 items pass | 54 items pass | 54 items pass | 54 items pass |
 | Own checks (scan shift, reset, SLVT, floorplan, M7, clock) | pass | pass | pass | pass | pass |
 | Setup at SS, func | at least 0 at 1176 ps | +12.3 ps | +12.4 ps | +12.4 ps | +25.3 ps at 1000 ps |
 | Hold at SS, TT, FF | at least 0 | +9.8, +7.5, +5.3 ps | +10.2, +7.7, +5.5 ps | +9.8, +7.3, +5.2 ps | +12.9, +12.6, +6.2 ps |
 | Static IR drop, worst rail | at most 3% | 2.49% (17.4 mV) | 2.47% (17.3 mV) | 2.46% (17.2 mV) | 2.78% (VSS, 19.5 mV; VDD 1.83%) |
 | DRC | no rule beyond a stock block's | none | none | none | none |
-| Cells | about 50,000 estimated | 41,945 synthesized and 520 spares, 41,203 placed | 42,599 synthesized, 41,246 placed | 42,413 synthesized (resynthesis for equivalence only), 41,246 placed | 57,877 synthesized (area script), 58,842 placed |
+| Cells | about 50,000 estimated | 41,945 synthesized and 520 spares, 41,203 placed | 42,599 synthesized, 41,246 placed | 42,413 synthesized (resynthesis for equivalence only), 41,246 placed | 57,877 synthesized (area script) and 637 spares in 49 groups, 58,842 placed |
 | Utilization | | 53.2% | 53.2% | 53.2% | 56.6% |
 | Cells added / removed / moved / resized | ECO: at most 80 added; metal: 0 each | | 48 / 5 / 0 / 0 | 0 / 0 / 0 / 0 |  |
 | Nets rerouted | ECO at most 300, metal at most 35 | | 106 | 14 |  |
@@ -279,7 +279,7 @@ failed: at commit b336019 it printed
 HOME, beside three place-and-route runs on the same machine, and with an
 unknown target added to the list (`make ci CI_TARGETS="reset-x
 no-such-target"` in that clone, then at commit 5b7a201) it printed `ci: no-such-target failed` and
-`ci: 11 passed, 1 failed` and exited 2. Earlier: 20.6 minutes at commit
+`ci: 11 passed, 1 failed` and exited 2. At commit a958d87, from another clean clone with an empty HOME, it printed `ci: 19 passed, 0 failed` in 12.7 minutes, beside the grade's last stages and sign-off run. Earlier: 20.6 minutes at commit
 da65ae7 and 22.6 minutes at 318bcea (three syntheses); the time varies with
 the machine's load. The flow stops on an unconstrained endpoint, a
 constraint that matches nothing, an illegal macro or an unconnected supply.
@@ -302,7 +302,9 @@ the grade's 14 minutes at `-j 8` in run 15. No uninterrupted `make signoff`
 of the four levels has been run yet. A plain `make signoff` reports one
 check more per level than a run with `SIGNOFF_FLAGS=--record`, because the
 record check then runs: run 13a (plain) gave 29, 30 and 30 passed where
-run 12 (with `--record`) gave 28, 29 and 29. A failing own check is open
+run 12 (with `--record`) gave 28, 29 and 29, and the grade gave 28 with
+`--record` and 29 in its `--release` run (run 17). So a plain `make
+signoff` should report 29, 30, 30 and 29 passed. A failing own check is open
 when `signoff/pending` lists it under its name, and fails the target
 otherwise. `make handoff` writes the views of the four databases and
 checks them; `make fast-pins` compares the grade's abstract with 1.1's
