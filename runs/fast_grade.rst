@@ -1,5 +1,5 @@
-The 1 GHz grade, ``hayange_dpp_fast`` (runs 14 and 15)
-======================================================
+The 1 GHz grade, ``hayange_dpp_fast`` (runs 14 to 17)
+=====================================================
 
 Runs of the grade's flow (``mk/fast.mk``) on this machine (15 cores, 47 GB),
 at 8 threads a stage, SS (0.63 V, 100 C), func mode at 1000 ps, with scan
@@ -188,14 +188,14 @@ Every M9 strap's centre had moved 0.04 µm west: ``flow/pdn.tcl`` moved the
 offset with the width, but the offset places the centre. Run 17 keeps the
 offset at 2.0 µm.
 
-The released levels in this session
------------------------------------
+The released levels beside runs 14 to 17
+----------------------------------------
 
 The grade's settings reach the shared scripts only through ``LEVEL_VARS``,
 which the released levels leave empty. To see that the scripts' changes
 leave the released databases as they were, ``make gds fix eco metal`` ran
-in this session's build folder, on a new machine and from an empty folder,
-with the shared scripts of this session (the tree stage was rerun later with
+in the build folder of runs 14 to 17, on a new machine and from an empty
+folder, with the shared scripts of commit 0073f61 and later (the tree stage was rerun later with
 the final ``flow/cts.tcl`` and gave a byte-identical ``5_cts.odb``). No
 checksum of run 13's databases had been kept, so what can be compared with
 run 13 is what was committed from it: the three layout pictures
@@ -203,7 +203,7 @@ run 13 is what was committed from it: the three layout pictures
 ``hayange_dpp_metal_eco_routed.png``) are byte for byte those of
 ``reports/7_fix.png``, ``8_eco.png`` and ``9_metal.png``, and the stage
 summaries give run 12's figures (setup at SS +12.3, +12.4 and +12.4 ps).
-The sign-off runs of the released levels were not run in this session.
+The sign-off runs of the released levels were not run again.
 
 The checksums, kept from now on (SHA-256; the GDS files also hold their
 write time, so theirs change with every run):
@@ -279,7 +279,7 @@ Its first version moved the wrong line of the clock pin (the pattern
 matched ``DIRECTION``, which holds ``RECT``) and still failed, for the
 wrong reason; it now moves the shape and checks that the changed line is
 the shape. The released databases' checksums were the same after the power
-grid and tree stages had been rerun with this session's final scripts.
+grid and tree stages had been rerun with the final scripts (commit a958d87).
 
 Spares. ``flow/spares.tcl`` placed the grade's spares by the plan of the
 1.1 base (``doc/plan.rst``, "Spare cells"), on its own placement: 49 groups

@@ -76,13 +76,13 @@ commit 7b71392) was stopped at the hold fix. The record is
 
 Runs 14 to 17 are the 1 GHz grade, ``hayange_dpp_fast`` (release 1.1's
 function, NO_CULL RTL, at 1000 ps; "speed" and "area" name the synthesis
-script), built by ``mk/fast.mk`` in this session's build folder; their WNS
+script), built by ``mk/fast.mk`` in one build folder on this machine; their WNS
 is at 1000 ps, and their area is sign-off's cell area plus the macros'
 17,977 µm². Run 14 stopped at global route, run 15 signed off with one
 check failed (``clocks``), run 16 passed sign-off but its M9 pins had moved,
 and run 17, with the pins kept, passed sign-off and ``--release``.
-Their record is ``fast_grade.rst``; the released levels' rebuild in the
-same session is at its end.
+Their record is ``fast_grade.rst``; the released levels' rebuild beside them
+is at its end.
 
 From run 9 on, each run has two rows: the frozen database and the discard
 ECO built on it (RTL 44bca3e with ``eco/rtl.patch``). Run 9's ECO row failed

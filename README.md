@@ -33,8 +33,7 @@ settings) to sign-off (`runs/fast_grade.rst`). The locked bench with the
 released bench patches passes on it unchanged.
 
 The grade's column of the table below is run 17 (commit adab0d7,
-`runs/fast_grade.rst`): the flow of that commit in this session's build
-folder, from the power grid onward on the grade's own synthesis, then
+`runs/fast_grade.rst`): the flow of that commit in the build folder of runs 14 to 17, from the power grid onward on the grade's own synthesis, then
 `signoff run signoff/hayange_dpp_fast.toml --record` and `--release`,
 `make handoff-fast` and `make fast-pins`. It is not yet the uninterrupted
 `make signoff` of the four levels that release 1.2 needs; that is open.
@@ -196,8 +195,8 @@ Open:
   been read by `make -n` only. Release 1.1's own uninterrupted run is open
   too: run 13a stopped once at the metal stage on the make-rule fault that
   7b71392 fixes, and run 13b was stopped at the hold fix.
-- The grade's run 17 was built in a side folder of this session's build
-  folder from the grade's synthesis and floorplan of run 15 and moved into
+- The grade's run 17 was built in a side folder of the build folder of runs
+  14 to 17 from the grade's synthesis and floorplan of run 15 and moved into
   `build/fast` with the paths in its stamps rewritten, and the lever
   placements were run under earlier names and renamed the same way; no
   `make fast` from an empty folder has rebuilt them in place.
