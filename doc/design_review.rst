@@ -213,9 +213,14 @@ G3           Pass. The grade's placement is at +44.9 ps at SS with ideal
              clocks (run 15, lever 2; +28.5 ps with lever 1 alone, run 14b)
              and signs off at +25.3 ps (runs 16 and 17,
              ``runs/fast_grade.rst``).
-G4           Open. ``make signoff`` orders the runs as the row asks, but
-             the uninterrupted four-level run has not been made.
+G4           Pass. ``make release`` (``make signoff`` with the release
+             bars, then ``make handoff fast-pins``) ran uninterrupted on a
+             fresh clone of 1d38f96 with an empty build folder and exited
+             0: SIGNOFF PASS at all four levels, own checks, hand-off and
+             pins passing (run 19, ``runs/signoff_run18.rst``). The three
+             released sign-off runs went side by side with nothing else,
+             the grade's after them beside the own checks; the machine's
+             used memory peaked at 34.6 GB of 47 GB.
 ============ ================================================================
 
-Every serious row (R1 to R5, P1, P2, G1 to G3) has its run passing; G4's
-run is still to be made.
+Every serious row (R1 to R5, P1, P2, G1 to G4) has its run passing.

@@ -231,6 +231,14 @@ again from the clean rebuild, whose databases are run 12's byte for byte.
 Each set's check passed 54 items with none failing, every arc within 0.4 ps
 of the flat block, and its eight Liberty files are run 12's, byte for byte.
 
+In run 19, release 1.2's ``make release`` (``runs/signoff_run18.rst``),
+``make handoff`` wrote the four sets, the 1 GHz grade's among them, from an
+empty build folder. Each set's check passed 54 items with none failing, at
+SS and FF, and every view but the GDS and the SPEF's date line is the same,
+byte for byte, as run 18's from another clean clone. The grade's set is
+timed at its own 1000 ps period (``DPP_PERIOD``), and its abstract has 1.1's
+outline and pins (``make fast-pins``).
+
 Hold at the top
 ~~~~~~~~~~~~~~~
 

@@ -51,6 +51,16 @@ Run RTL          Stage      WNS (ps)   TNS (ps)   Hold (ps)  Overflow DRC   Area
 15  fast, area   hold fix   +11.5      0          +10.0 FF   0        0     24,903     ``fast_grade``
 16  fast, area   hold fix   +25.3      0          +6.2 FF    0        0     24,888     ``fast_grade``
 17  fast, area   hold fix   +25.3      0          +6.2 FF    0        0     24,888     ``fast_grade``
+18  44bca3e      hold fix   +12.3      0          +5.3 FF    0        0     23,375     ``signoff_run18``
+    spares
+    ECO          ECO        +12.4      0          +5.5 FF    0        0     23,379     ``signoff_run18``
+    NO_CULL      metal ECO  +12.4      0          +5.2 FF    0        0     23,379     ``signoff_run18``
+    fast, area   hold fix   +25.3      0          +6.2 FF    0        0     24,888     ``signoff_run18``
+19  44bca3e      hold fix   +12.3      0          +5.3 FF    0        0     23,375     ``signoff_run18``
+    spares
+    ECO          ECO        +12.4      0          +5.5 FF    0        0     23,379     ``signoff_run18``
+    NO_CULL      metal ECO  +12.4      0          +5.2 FF    0        0     23,379     ``signoff_run18``
+    fast, area   hold fix   +25.3      0          +6.2 FF    0        0     24,888     ``signoff_run18``
 === ============ ========== ========== ========== ========== ======== ===== ========== ========================
 
 Runs 1 and 2 were made on working copies of the raster between the first
@@ -83,6 +93,13 @@ check failed (``clocks``), run 16 passed sign-off but its M9 pins had moved,
 and run 17, with the pins kept, passed sign-off and ``--release``.
 Their record is ``fast_grade.rst``; the released levels' rebuild beside them
 is at its end.
+
+Runs 18 and 19 are ``make release`` of the four levels (commit 1d38f96)
+on fresh clones, each with an empty build folder; their databases are
+those of runs 12 and 17, byte for byte, so their rows repeat those
+figures. Run 18's clone stood where sign-off finds no lock to compare,
+so its ``lock`` check was not applicable; run 19 is the release run.
+The record is ``signoff_run18.rst``.
 
 From run 9 on, each run has two rows: the frozen database and the discard
 ECO built on it (RTL 44bca3e with ``eco/rtl.patch``). Run 9's ECO row failed

@@ -11,17 +11,19 @@ is one flat ASAP7 block at 850 MHz with twenty SRAM macros.
 
 ![Routed layout of the NO_CULL metal ECO database](runs/hayange_dpp_metal_eco_routed.png)
 
-The picture is the NO_CULL metal ECO database of run 12, which run 13
+The picture is the NO_CULL metal ECO database of run 12, which runs 13 and 19
 rebuilt byte for byte (the frozen and
 discard ones are `runs/hayange_dpp_routed.png` and
 `runs/hayange_dpp_eco_routed.png`): the score banks and occluder macros in the
 north row, the depth macros in the south row, the logic band between them,
 and the 15 M7 bus stripes kept free.
 
-## Release 1.2 in progress: the 1 GHz grade `hayange_dpp_fast`
+## Release 1.2 (runs 17 and 19): the 1 GHz grade `hayange_dpp_fast`
 
-Release 1.1 stays the released version until release 1.2's run has
-passed. Release 1.2 adds a fourth level, the 1 GHz speed grade
+Release 1.2 is the flow of commit 1d38f96, which run 19 built from a
+clean checkout and an empty build folder and signed off at all four
+levels in one uninterrupted `make release` (`runs/signoff_run18.rst`).
+Release 1.2 adds a fourth level, the 1 GHz speed grade
 `hayange_dpp_fast`: release 1.1's function (the frozen RTL with
 `eco/*.patch` and `eco/no_cull/*.patch`, synthesized as RTL) at 1.000 ns at
 SS, with 1.1's outline, pins and pin layers, built by `mk/fast.mk` with the
@@ -35,8 +37,14 @@ released bench patches passes on it unchanged.
 The grade's column of the table below is run 17 (commit adab0d7,
 `runs/fast_grade.rst`): the flow of that commit in the build folder of runs 14 to 17, from the power grid onward on the grade's own synthesis, then
 `signoff run signoff/hayange_dpp_fast.toml --record` and `--release`,
-`make handoff-fast` and `make fast-pins`. It is not yet the uninterrupted
-`make signoff` of the four levels that release 1.2 needs; that is open.
+`make handoff-fast` and `make fast-pins`. Run 19 is `make release` on a
+fresh clone of commit 1d38f96 with an empty build folder: the four
+levels' layouts, their sign-off runs with the release bars in the
+Makefile's order (review row G4), the own checks, `make handoff` of the
+four sets and `make fast-pins`, in one command that exited 0. Its four
+databases are those of runs 12 and 17 byte for byte (SHA-256 in
+`runs/signoff_run18.rst`), so every figure of the table stands for run 19
+too, and its `record` checks passed 19 of 19 items at each level.
 
 ## Release 1.1 (runs 12 and 13)
 
@@ -67,9 +75,10 @@ after the fix (commit 7b71392) with no stage input changed.
 |---|---|---|---|---|---|
 | Whole sign-off run, `--record` (run 12) | SIGNOFF PASS | PASS, 28 checks | PASS, 29 checks | PASS, 29 checks | PASS, 28 checks |
 | `signoff run --release` (run 12) | PASS | PASS, 29 checks | PASS, 30 checks | PASS, 30 checks | run 17 in the row below |
-| Plain `make signoff`, clean checkout and empty build folder (run 13a) | SIGNOFF PASS | PASS, 29 checks | PASS, 30 checks | PASS, 30 checks | not yet run (open) |
+| Plain `make signoff`, clean checkout and empty build folder (run 13a) | SIGNOFF PASS | PASS, 29 checks | PASS, 30 checks | PASS, 30 checks | run 19 below |
 | `signoff run --release` (run 13a) | PASS | PASS, 29 checks | PASS, 30 checks | PASS, 30 checks | PASS, 29 checks (`record` 19 of 19) |
-| `make handoff` view checks, SS and FF (run 13a) | pass | 54 items pass | 54 items pass | 54 items pass | 54 items pass |
+| `make handoff` view checks, SS and FF (run 13a) | pass | 54 items pass | 54 items pass | 54 items pass | 54 items pass (run 17) |
+| `make release` (`make signoff` with `--release`, then `make handoff fast-pins`), clean checkout of 1d38f96 and empty build folder, uninterrupted (run 19) | SIGNOFF PASS, handoff and pins pass | PASS, 29 checks; handoff 54 items pass | PASS, 30 checks; handoff 54 items pass | PASS, 30 checks; handoff 54 items pass | PASS, 29 checks; handoff 54 items pass; pins pass |
 | Own checks (scan shift, reset, SLVT, floorplan, M7, clock) | pass | pass | pass | pass | pass |
 | Setup at SS, func | at least 0 at 1176 ps | +12.3 ps | +12.4 ps | +12.4 ps | +25.3 ps at 1000 ps |
 | Hold at SS, TT, FF | at least 0 | +9.8, +7.5, +5.3 ps | +10.2, +7.7, +5.5 ps | +9.8, +7.3, +5.2 ps | +12.9, +12.6, +6.2 ps |
@@ -87,9 +96,10 @@ after the fix (commit 7b71392) with no stage input changed.
 | Footprint and pins against 1.1 (`make fast-pins`) | the same | | | reference | same outline, 231 signal pins, supply strap centres (straps 2.0 µm wide) |
 | Rates, verdict latency, raster cycles per bin | 100%, at most 7, 4 (grade) | 100%, 5, 4 | 100%, 5, 4 | 100%, 5, 4 | 100%, 5, 4 |
 
-Release 1.1 is the flow of commit 7b71392, which run 13 built and signed
-off; later commits add run records and documents only. Release 1.0 stays
-buildable from commit 66734a1.
+Release 1.2 is the flow of commit 1d38f96 (run 19); later commits add run
+records and documents only. Release 1.1 is the flow of commit 7b71392,
+which run 13 built and signed off, and release 1.0 stays buildable from
+commit 66734a1.
 
 ## Release 1.0 targets and results (run 10)
 
@@ -178,6 +188,14 @@ Closed:
   (`make metal-bench`), both in CI.
 - Release 1.1: run 13 rebuilt the three levels from a clean checkout and
   an empty build folder and signed them off (`runs/signoff_run13.rst`).
+- Release 1.2: run 19, one uninterrupted `make release` of the four levels
+  from a clean checkout of 1d38f96 and an empty build folder, exited 0
+  with SIGNOFF PASS at all four (29, 30, 30 and 29 checks with the release
+  bars), the own checks, `make handoff` at all four and `make fast-pins`
+  passing; at most three sign-off runs went at once, the grade's after
+  the released ones, and none beside routing or a hold fix (review row
+  G4, `runs/signoff_run18.rst`). It rebuilt the grade in place from an
+  empty folder with run 17's database, byte for byte.
 - The 1 GHz grade, `hayange_dpp_fast` (`mk/fast.mk`,
   `signoff/hayange_dpp_fast.toml`, `doc/plan.rst` section "Speed grade",
   `runs/fast_grade.rst`): run 17 passes sign-off, `--release`, the own
@@ -188,23 +206,19 @@ Closed:
   sign-off run are in it.
 
 Open:
-- Release 1.2 is not declared: the uninterrupted `make signoff` of the
-  four levels from a clean checkout and an empty build folder (review row
-  G4), with `signoff run --release` and `make handoff` at all four, has not
-  been run. The Makefile's `signoff` rule that orders it for memory has
-  been read by `make -n` only. Release 1.1's own uninterrupted run is open
-  too: run 13a stopped once at the metal stage on the make-rule fault that
-  7b71392 fixes, and run 13b was stopped at the hold fix.
-- The grade's run 17 was built in a side folder of the build folder of runs
-  14 to 17 from the grade's synthesis and floorplan of run 15 and moved into
-  `build/fast` with the paths in its stamps rewritten, and the lever
-  placements were run under earlier names and renamed the same way; no
-  `make fast` from an empty folder has rebuilt them in place.
+- No uninterrupted run was made on release 1.1's own commit (7b71392):
+  run 13a stopped once at the metal stage on the make-rule fault that
+  7b71392 fixes, and run 13b was stopped at the hold fix. Run 19 rebuilt
+  1.1's three databases byte for byte at 1d38f96 in one run.
+- The grade's lever placements (`make fast-lever-base`, `fast-lever-slvt`)
+  were run under earlier names and renamed with their stamps' paths
+  rewritten; no run from an empty folder has rebuilt them in place.
 - The grade's register skew at SS is 129 ps (1.1: 82 ps), between the
   gated subtrees of the raster's bin gate and the control's packet gate,
   which the tree builder balances and the grade leaves; only the ungated
   groups and the gates over port registers are moved. Its least SRAM clock
-  lead at FF is 50.5 ps against the 50 ps it must keep (run 16).
+  lead at FF is 50.5 ps against the 50 ps it must keep (runs 16, 17 and
+  19).
 - The grade costs area and power: the area script gives 57,877 cells
   (41,945 at 1.1's level) and 119.3 mW at the workload (100.9 mW for 1.1
   at 850 MHz), 109.7 mW of it in the macros at the scaled figures.
@@ -294,16 +308,18 @@ running; then `signoff run` on `signoff/hayange_dpp_fast.toml` alone, with
 `scripts/signoff_checks.sh` on the four databases beside it. So at most
 three sign-off runs go at once and none beside routing or a hold fix.
 `make release` is `make signoff SIGNOFF_FLAGS=--release` followed by
-`make handoff fast-pins`. From an empty build folder the released levels'
-flow took about two hours in run 13a (stage times in
-`runs/signoff_run13.rst`), each sign-off run about 39 minutes there and
-the grade's 14 minutes at `-j 8` in run 15. No uninterrupted `make signoff`
-of the four levels has been run yet. A plain `make signoff` reports one
-check more per level than a run with `SIGNOFF_FLAGS=--record`, because the
-record check then runs: run 13a (plain) gave 29, 30 and 30 passed where
-run 12 (with `--record`) gave 28, 29 and 29, and the grade gave 28 with
-`--record` and 29 in its `--release` run (run 17). So a plain `make
-signoff` should report 29, 30, 30 and 29 passed. A failing own check is open
+`make handoff fast-pins`. From an empty build folder `make release` took
+2 hours 36 minutes on this machine in run 19 (15 cores, 47 GB; stage times and the
+memory it used in `runs/signoff_run18.rst`). A plain `make signoff`
+reports one check more per level than a run with `SIGNOFF_FLAGS=--record`,
+because the record check then runs: run 13a (plain) gave 29, 30 and 30
+passed where run 12 (with `--record`) gave 28, 29 and 29, and the grade
+gave 28 with `--record` and 29 in its `--release` run (run 17). Run 19's
+`make release` reported 29, 30, 30 and 29 (the released levels' counts are
+run 13a's plain ones; no plain `make signoff` of the four levels was run). The `lock` check compares the project with the
+locked limits only where they stand beside the checkout; in a clone
+elsewhere sign-off reports it not applicable, one check fewer at each
+level (run 18: 28, 29, 29 and 28), and so does `make ci` there. A failing own check is open
 when `signoff/pending` lists it under its name, and fails the target
 otherwise. `make handoff` writes the views of the four databases and
 checks them; `make fast-pins` compares the grade's abstract with 1.1's
@@ -331,7 +347,7 @@ changes. Build products go to `build/`.
 
 Tools needed, all used where they are installed:
 - `signoff`, the sign-off command of this machine. Only its SIGNOFF PASS
-  counts as signed off. Runs 10 (release 1.0, two levels) and 13 (release 1.1, three levels) are signed off, and run 17 signs off the 1 GHz grade, which is not yet released.
+  counts as signed off. Runs 10 (release 1.0, two levels), 13 (release 1.1, three levels) and 19 (release 1.2, four levels, the 1 GHz grade among them) are signed off.
 - Yosys with `read_slang`, OpenROAD, KLayout, Verilator 5, Icarus Verilog,
   `jq`, `patch`, Python 3 and GNU make.
 - OpenROAD-flow-scripts' ASAP7 platform under `$FLOW_HOME`, read in place.
