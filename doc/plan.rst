@@ -275,6 +275,23 @@ Synthesis uses Kogge-Stone carry chains and Booth multipliers. The kit's full
 and half adder cells give ripple chains that miss the scorer's third stage by
 about 160 ps.
 
+``rst_n`` is bounded by a 500 ps maximum delay that ignores clock latency,
+from an input delay of 0 at the register nearest the mean clock arrival.
+The timer counts that register's clock arrival as data arrival and drops
+only the capture latency, so the bound holds the reference register's whole
+latency (384 to 395 ps at SS in run 19) besides the 25 to 32 ps wire to the
+synchronizer. The route stage repairs at global route with the router's
+estimate, which makes the tree about 50 ps later at SS than extraction does,
+and it picks the reference register on the tree's database with no wires
+and both corners. Its repair summary therefore shows this one path at
+-16.1 ps (``hayange_dpp``) and -28.8 ps (``hayange_dpp_fast``), while the
+stage's extracted parasitics and sign-off give it 43 to 61 ps
+(``runs/findings.rst``). We keep the flow as it is. Reading the SDC again
+after the estimate would change what repair sees and move the released
+databases, and no repair of the data path makes up a clock latency. A
+negative global-route slack on ``u_reset_sync.meta_n`` alone is expected,
+and on any other endpoint it is not.
+
 Vt set
 ------
 
