@@ -269,10 +269,11 @@ own-checks-fast: fast
 	  OWN_CHECKS_DIR=build/signoff/own_fast bash scripts/signoff_checks.sh
 
 # Release: every level's sign-off run with the release bars, then the
-# hand-off views of the four levels and the grade's pin comparison with 1.1.
+# hand-off views of the four levels, the grade's pin comparison with 1.1 and
+# its clock tree paths against release 1.2's.
 release:
 	$(MAKE) signoff SIGNOFF_FLAGS=--release
-	$(MAKE) handoff fast-pins
+	$(MAKE) handoff fast-pins fast-clock-paths
 
 # CONTINUOUS INTEGRATION
 # Each sign-off call prints PARTIAL at best and exits non-zero on FAIL. The

@@ -101,6 +101,30 @@ fast-pins-moved: $(METAL_FLOW_DIR)/handoff/hayange_dpp.lef
 	python3 scripts/compare_lef_pins.py $< $(FAST_DIR)/moved_pin.lef && code=0 || code=$$?; \
 	  test $$code -eq 1 || { echo "fast-pins-moved: the comparison gave $$code on a moved pin, not 1"; exit 1; }
 
+# CLOCK TREE PATHS
+# The top balances its tree to the clk pin's clock tree paths, so the
+# grade's must stay within 20 ps of release 1.2's at SS and FF
+# (flow/clock_paths_1_2.txt, written from release 1.2's views by
+# scripts/clock_paths.py). The comparison is first run against the
+# grade's own figures with one path moved 21 ps, where it must fail.
+FAST_CLOCK_PATHS_REPORT := $(FAST_FLOW_DIR)/reports/clock_paths.rpt
+FAST_VIEWS := slow=$(FAST_FLOW_DIR)/handoff/hayange_dpp_slow.lib fast=$(FAST_FLOW_DIR)/handoff/hayange_dpp_fast.lib
+.PHONY: fast-clock-paths fast-clock-paths-moved
+
+fast-clock-paths: fast-clock-paths-moved $(FAST_FLOW_DIR)/handoff/hayange_dpp_slow.lib $(FAST_FLOW_DIR)/handoff/hayange_dpp_fast.lib
+	@mkdir -p $(dir $(FAST_CLOCK_PATHS_REPORT))
+	python3 scripts/clock_paths.py compare flow/clock_paths_1_2.txt $(FAST_VIEWS) | tee $(FAST_CLOCK_PATHS_REPORT).new
+	@mv $(FAST_CLOCK_PATHS_REPORT).new $(FAST_CLOCK_PATHS_REPORT)
+
+fast-clock-paths-moved: $(FAST_FLOW_DIR)/handoff/hayange_dpp_slow.lib $(FAST_FLOW_DIR)/handoff/hayange_dpp_fast.lib
+	@mkdir -p $(FAST_DIR)
+	python3 scripts/clock_paths.py write $(FAST_DIR)/own_clock_paths.txt $(FAST_VIEWS)
+	awk '$$1 == "slow" && $$2 == "max_clock_tree_path" && $$3 == "cell_rise" {$$4 += 21} {print}' \
+	  $(FAST_DIR)/own_clock_paths.txt > $(FAST_DIR)/moved_clock_paths.txt
+	@test "$$(diff $(FAST_DIR)/own_clock_paths.txt $(FAST_DIR)/moved_clock_paths.txt | grep -c '^>')" = 1 || { echo "fast-clock-paths-moved: no path was moved"; exit 1; }
+	python3 scripts/clock_paths.py compare $(FAST_DIR)/moved_clock_paths.txt $(FAST_VIEWS) && code=0 || code=$$?; \
+	  test $$code -eq 1 || { echo "fast-clock-paths-moved: the comparison gave $$code on a moved path, not 1"; exit 1; }
+
 # PLACEMENT BY PATH CLASS
 # The worst setup slack of each path class on the placed database, with
 # ideal clocks (scripts/path_classes.tcl), for the grade and its levers.
