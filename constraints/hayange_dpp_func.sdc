@@ -56,7 +56,9 @@ set_output_delay {*}$outside -min 0 $verdict_outputs
 # RESET
 # rst_n is asynchronous and feeds only the first flop of the reset
 # synchronizer. Its input delay keeps it among the timed ports, and the
-# maximum delay, which overrides the clock, bounds its wire to that flop.
+# maximum delay, which overrides the clock, bounds the reference register's
+# clock latency, from which the input delay counts, and the wire to that
+# flop together.
 set_input_delay {*}$outside 0 [get_ports rst_n]
 set_max_delay -ignore_clock_latency -from [get_ports rst_n] 500
 # The synchronizer resolves any arrival time, so rst_n has no hold check.
