@@ -53,7 +53,7 @@ endef
 
 $(STAMPS)/synth: FORCE
 	@test -n "$(RTL_FILES)" || { echo "no RTL files in $(DESIGN_JSON)"; exit 1; }
-	$(call stamp,flow/synth.tcl $(DESIGN_JSON) $(RTL_FILES),$(strip RASTER_WIDTH=$(RASTER_WIDTH) $(call level_vars,DPP_PERIOD ABC_SCRIPT)))
+	$(call stamp,flow/synth.tcl $(DESIGN_JSON) $(RTL_FILES),$(strip RASTER_WIDTH=$(RASTER_WIDTH) $(call level_vars,DPP_PERIOD ABC_SCRIPT ABC_AREA_SCOPE)))
 
 $(STAMPS)/floorplan: $(FLOW_DIR)/1_synth.v FORCE
 	$(call stamp,$< flow/floorplan.tcl flow/outline.tcl $(FLOW_COMMON) $(SDC),$(call level_vars,DPP_PERIOD))

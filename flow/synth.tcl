@@ -75,11 +75,10 @@ set channel [open $constraint_file w]
 puts $channel "set_driving_cell BUFx2_ASAP7_75t_L"
 puts $channel "set_load 3.898"
 close $channel
-# The level chooses the script: the platform's speed script for hayange_dpp
-# and its ECO levels, and for the 1 GHz grade the one that ABC_SCRIPT names,
-# the platform's area script, whose 'map -B 0.9' maps for delay: the
-# raster's setup subtract, a ripple of ten MAJ cells under the speed script,
-# becomes two MAJ cells and a prefix of AO21s (doc/plan.rst).
+# The platform's speed script maps every level, unless ABC_SCRIPT names
+# another. The platform's area script, whose 'map -B 0.9' maps for delay,
+# turns the raster's setup subtract, a ripple of ten MAJ cells under the
+# speed script, into two MAJ cells and a prefix of AO21s (doc/plan.rst).
 # The delay target is the level's period (DPP_PERIOD, 1176 ps by default),
 # but neither script reads it: at 1000 ps the speed script gave a netlist
 # byte for byte the same as at 1176 ps.
@@ -93,6 +92,39 @@ if {[info exists ::env(DPP_PERIOD)]} {
 } else {
   set period 1176
 }
+
+# AREA SCOPE
+# ABC_AREA_SCOPE lists cell name prefixes, comma-separated. The input cones
+# of those registers and macros are mapped first with the area script, and
+# the call below maps only the gates left. The split also changes how the
+# speed script maps the rest, so judge a scope on the whole netlist's timing.
+proc gate_count {selection} {
+  set text [tee -q -s result.string select -count $selection]
+  if {![regexp {(\d+) objects} $text -> number]} {
+    error "no count for $selection: $text"
+  }
+  return $number
+}
+if {[info exists ::env(ABC_AREA_SCOPE)]} {
+  set patterns {}
+  foreach prefix [split $::env(ABC_AREA_SCOPE) ,] {
+    select -assert-min 1 c:${prefix}* {t:$_*} %d
+    lappend patterns c:${prefix}*
+  }
+  select -set area_cells {*}$patterns %% {t:$_*} %d
+  select -set area_inputs @area_cells %ci1 @area_cells %d
+  select -set area_cone @area_inputs %cie* {t:$_*} %i
+  set gates [gate_count {t:$_*}]
+  set cone [gate_count @area_cone]
+  abc -script $::env(FLOW_HOME)/scripts/abc_area.script \
+    {*}$liberty_args {*}$dont_use_args -constr $constraint_file -D $period @area_cone
+  set left [gate_count {t:$_*}]
+  if {$left != $gates - $cone} {
+    error "area scope: $left gates left after mapping $cone of $gates"
+  }
+  puts "Area scope: $cone of $gates gates"
+}
+
 abc -script $abc_script \
   {*}$liberty_args {*}$dont_use_args -constr $constraint_file -D $period
 splitnets

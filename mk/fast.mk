@@ -18,8 +18,10 @@ FAST_SIGNOFF_DIR := build/signoff/hayange_dpp_fast
 # The grade's settings, each read by the stage named:
 #   DPP_PERIOD          the func clock in ps (constraints/hayange_dpp_func.sdc,
 #                       synthesis)
-#   ABC_SCRIPT          the platform's area script, which maps for delay
-#                       (synthesis lever, doc/plan.rst)
+#   ABC_AREA_SCOPE      registers whose input cones the platform's area
+#                       script maps, the rest taking the speed script: the
+#                       raster's edge setup and corner stepping (synthesis
+#                       lever, doc/plan.rst, runs/synth_lever.rst)
 #   PIN_FILE            release 1.1's pins (placement)
 #   TOP_STRAP_WIDTH     M8 and M9 straps of 2.0 um, centres kept (grid)
 #   SRAM_LEAD           SRAM clock lead target and window at SS, in ps,
@@ -32,7 +34,8 @@ FAST_SIGNOFF_DIR := build/signoff/hayange_dpp_fast
 #                       ungated flops farther than this from their centre get
 #                       a group buffer on the top-level tree; 0 takes all
 FAST_PERIOD := 1000
-FAST_VARS := DPP_PERIOD=$(FAST_PERIOD) ABC_SCRIPT=$(FLOW_HOME)/scripts/abc_area.script PIN_FILE=flow/pins_1_1.tcl \
+FAST_AREA_SCOPE := u_raster.setup_,u_raster.corner_,u_raster.gen_edge
+FAST_VARS := DPP_PERIOD=$(FAST_PERIOD) ABC_AREA_SCOPE=$(FAST_AREA_SCOPE) PIN_FILE=flow/pins_1_1.tcl \
   TOP_STRAP_WIDTH=2.0 SRAM_LEAD=110:95:140 PLACE_SETUP_MARGIN=60 CTS_SETUP_MARGIN=25 ROUTE_SETUP_MARGIN=10 \
   LEAF_LIMIT=60 CLOCK_GROUP_DISTANCE=0 GROUP_LEAD=15:15 SLVT_USED_ONLY=1 \
   LEAF_CENTRE=10 GATE_PORT_BALANCE=1
@@ -120,8 +123,8 @@ fast-classes: fast-source
 #   slvt   with the grade's 60 ps placement margin, to which repair takes
 #          SLVT: lever 1
 # The grade itself adds lever 2, the area script in synthesis.
-FAST_LEVER_base := $(filter-out ABC_SCRIPT=% PLACE_SETUP_MARGIN=%,$(FAST_VARS))
-FAST_LEVER_slvt := $(filter-out ABC_SCRIPT=%,$(FAST_VARS))
+FAST_LEVER_base := $(filter-out ABC_SCRIPT=% ABC_AREA_SCOPE=% PLACE_SETUP_MARGIN=%,$(FAST_VARS))
+FAST_LEVER_slvt := $(filter-out ABC_SCRIPT=% ABC_AREA_SCOPE=%,$(FAST_VARS))
 FAST_LEVERS := base slvt
 .PHONY: fast-classes fast-levers $(addprefix fast-lever-,$(FAST_LEVERS))
 
