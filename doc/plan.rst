@@ -471,7 +471,10 @@ clock gates, derates, uncertainty and SLVT allowed.
    AO21 cells. The netlist grows from 41,945 to 57,877 cells (standard-cell
    area from 4,800 to 6,145 µm²), the wire-free slack of the raster, scorer
    and tester rises by about 60 to 95 ps, and the placed worst slack is
-   +44.9 ps with 0.2% SLVT. This meets the target.
+   +44.9 ps with 0.2% SLVT. This meets the target. Since run 20 the area
+   script maps only the input cones of the raster's edge setup and corner
+   registers (``ABC_AREA_SCOPE``), and the speed script the rest: 5,269 µm²
+   at synthesis and +38.5 ps at placement (``runs/synth_lever.rst``).
 3. Pipeline stages in the RTL: not needed, since no class stays below the
    target after lever 2.
 

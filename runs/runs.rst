@@ -61,6 +61,7 @@ Run RTL          Stage      WNS (ps)   TNS (ps)   Hold (ps)  Overflow DRC   Area
     ECO          ECO        +12.4      0          +5.5 FF    0        0     23,379     ``signoff_run18``
     NO_CULL      metal ECO  +12.4      0          +5.2 FF    0        0     23,379     ``signoff_run18``
     fast, area   hold fix   +25.3      0          +6.2 FF    0        0     24,888     ``signoff_run18``
+20  fast, scope  placement  +38.5      n/a        n/a        n/a      n/a   n/a        ``synth_lever``
 === ============ ========== ========== ========== ========== ======== ===== ========== ========================
 
 Runs 1 and 2 were made on working copies of the raster between the first
@@ -93,6 +94,10 @@ check failed (``clocks``), run 16 passed sign-off but its M9 pins had moved,
 and run 17, with the pins kept, passed sign-off and ``--release``.
 Their record is ``fast_grade.rst``; the released levels' rebuild beside them
 is at its end.
+
+Run 20 is the grade with the area script on the raster's edge setup and
+corner cones only (``ABC_AREA_SCOPE``), taken to placement by
+``make fast-classes``. Its record is ``synth_lever.rst``.
 
 Runs 18 and 19 are ``make release`` of the four levels (commit 1d38f96)
 on fresh clones, each with an empty build folder; their databases are
