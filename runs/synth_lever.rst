@@ -71,9 +71,9 @@ Chosen and the score banks     +47.8    +33.7    +97.9    +144.6   +62.0    47,4
 
 The scorer column is the worse of ``u_scorer`` and the ``score`` registers,
 the insert column is ``u_rank macro inputs`` less the 110 ps SRAM lead. The
-speed row is ``build/fast_levers/base`` of run 19 (42,413 cells;
-``runs/fast_grade.rst`` gives 41,945 for runs 14a and 14b, which is the
-released level's count). Variants C and D (A or B with ``depth_write_data``)
+speed row is ``build/fast_levers/base`` of run 19, whose netlist is the
+metal ECO level's byte for byte (42,413 cells). ``runs/fast_grade.rst``
+gives 41,945 for runs 14a and 14b, which is the frozen level's count. Variants C and D (A or B with ``depth_write_data``)
 gave 6,175.9 and 6,312.2 µm² and are left out of the table.
 
 We kept the chosen scope. It is the only variant with raster, scorer and
@@ -168,10 +168,15 @@ What failed or was not checked
   and sign-off were not run, so the sign-off cell area is not known. Run 17
   grew by 188.8 µm² from placement to sign-off. The same growth would give
   about 6,020 µm², an estimate only.
-- The released level ``hayange_dpp`` was synthesized again with the new
-  script and gave run 19's ``build/flow/1_synth.v`` byte for byte
-  (SHA-256 ``3c309fb4...``). The ECO and metal ECO levels were not
-  synthesized again. They run the same script with an empty ``LEVEL_VARS``.
+- The three released levels were synthesized again with the new script
+  (``make synth``, ``make eco-synth``, ``make metal-synth``) and gave run
+  19's netlists byte for byte. Their later stages were not run.
+
+  .. code-block:: text
+
+     3c309fb43bc879cb44824f9f2598bd88aad98d04e438c037c11959a7285f2ea8  build/flow/1_synth.v
+     914c9bec8b41abd0f3fa77a9809113cdcb6a53b08e3ff20da003177d23a8524f  build/eco/flow/1_synth.v
+     0f5e3037dee9a4795bbbbc14c00c02659b9f528fe250cc81792836ac095fb4a7  build/metal_eco/flow/1_synth.v
 - The lever builds of ``mk/fast.mk`` now filter ``ABC_AREA_SCOPE`` out as
   well, and ``make -p`` shows their variables unchanged. They were not
   rebuilt.
