@@ -77,7 +77,7 @@ $(STAMPS)/route: $(FLOW_DIR)/5_cts.odb FORCE
 	$(call stamp,$< flow/route.tcl flow/corners.tcl $(FLOW_COMMON) $(SDC),$(call level_vars,DPP_PERIOD ROUTE_SETUP_MARGIN SLVT_USED_ONLY))
 
 $(STAMPS)/fix: $(FLOW_DIR)/6_route.odb $(REPORTS)/6_route_summary.rpt FORCE
-	$(call stamp,$< $(FLOW_DIR)/6_route.spef flow/fix.tcl flow/reroute.tcl flow/route_held.tcl flow/finish.tcl scripts/def_held.py flow/corners.tcl $(FLOW_COMMON) $(SDC),$(call level_vars,DPP_PERIOD))
+	$(call stamp,$< $(FLOW_DIR)/6_route.spef flow/fix.tcl flow/recover.tcl flow/reroute.tcl flow/route_held.tcl flow/finish.tcl scripts/def_held.py flow/corners.tcl $(FLOW_COMMON) $(SDC),$(call level_vars,DPP_PERIOD AREA_RECOVERY))
 
 $(STAMPS)/gds: $(FLOW_DIR)/7_fix.odb FORCE
 	$(call stamp,$< flow/gds.tcl flow/gds.py)

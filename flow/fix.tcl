@@ -74,6 +74,15 @@ foreach bterm [$block getBTerms] {
   puts "Scan input buffer: [$bterm getName]"
 }
 
+# AREA RECOVERY
+# The 1 GHz grade (AREA_RECOVERY, the percent of paths with slack that
+# recovery visits) gives back area above the hold repair's setup margin
+# before that repair, so that the nets it changes are rerouted with the rest.
+if {[info exists ::env(AREA_RECOVERY)]} {
+  source flow/recover.tcl
+  recover_area 10 $::env(AREA_RECOVERY) 0
+}
+
 unset_dont_use $delay_cells
 repair_timing -hold -hold_margin 6 -setup_margin 10 -verbose
 set_dont_use $delay_cells
