@@ -105,9 +105,18 @@ proc recover_vt {margin before} {
     foreach loss $losses {
       set path [find_timing_paths -path_delay max -to [lindex $loss 0]]
       foreach point [get_property $path points] {
-        set cell [get_cells -quiet -of_objects [get_property $point pin]]
-        if {$cell ne "" && [dict exists $swapped [get_full_name $cell]]} {
-          lappend undo [get_full_name $cell]
+        set pin [get_property $point pin]
+        set cells [get_cells -quiet -of_objects $pin]
+        # A swapped cell loading a net of the path slows it too.
+        if {[get_property $pin direction] eq "output"} {
+          foreach net [get_nets -quiet -of_objects $pin] {
+            lappend cells {*}[get_cells -quiet -of_objects [get_pins -quiet -of_objects $net -filter "direction == input"]]
+          }
+        }
+        foreach cell $cells {
+          if {[dict exists $swapped [get_full_name $cell]]} {
+            lappend undo [get_full_name $cell]
+          }
         }
       }
     }

@@ -4,6 +4,8 @@ set_thread_count 4
 # THREE CORNERS
 # flow/corners.tcl reads SS and FF; the typical corner is added here for
 # the hold check at TT.
+set platform $::env(FLOW_HOME)/platforms/asap7
+set lib_dir $platform/lib/NLDM
 set corners {slow typical fast}
 define_corners {*}$corners
 foreach corner $corners {
