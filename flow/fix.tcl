@@ -80,7 +80,7 @@ foreach bterm [$block getBTerms] {
 # before that repair, so that the nets it changes are rerouted with the rest.
 if {[info exists ::env(AREA_RECOVERY)]} {
   source flow/recover.tcl
-  recover_area 10 $::env(AREA_RECOVERY) 0
+  recover_area 10 $::env(AREA_RECOVERY)
 }
 
 unset_dont_use $delay_cells

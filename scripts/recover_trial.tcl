@@ -36,8 +36,6 @@ foreach step $::env(STEPS) {
   switch $step {
     sizing { recover_sizing $margin $::env(PERCENT) }
     sizing_raw { repair_timing -recover_power $::env(PERCENT) }
-    vt { recover_vt $margin $before }
-    buffers { recover_buffers $margin }
     hold {
       unset_dont_use $delay_cells
       repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -setup_margin $margin
