@@ -68,11 +68,18 @@ proc recover_sizing {margin percent} {
 # took endpoints below the margin in trials and are not used.
 proc recover_area {margin percent} {
   set before [margin_endpoints $margin]
+  set slew [sta::max_slew_violation_count]
+  set capacitance [sta::max_capacitance_violation_count]
   recovery_summary start $margin
   recover_sizing $margin $percent
   recovery_summary sizing $margin
   set losses [margin_losses $before $margin]
   if {[llength $losses]} {
     error "area recovery took [llength $losses] setup endpoints below the $margin ps margin or further below it, for example [lrange $losses 0 4]"
+  }
+  # The command does not check slew: after routing it left 1,193 pins over
+  # the limit once the changed nets were extracted.
+  if {[sta::max_slew_violation_count] > $slew || [sta::max_capacitance_violation_count] > $capacitance} {
+    error "area recovery raised the slew and capacitance violations from $slew $capacitance to [sta::max_slew_violation_count] [sta::max_capacitance_violation_count]"
   }
 }

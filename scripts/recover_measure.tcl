@@ -49,4 +49,5 @@ if {[info exists ::env(MARGIN)]} {
   set below [find_timing_paths -path_delay max -slack_max $::env(MARGIN) -group_path_count 1000000 -endpoint_path_count 1]
   puts "Measure setup endpoints below $::env(MARGIN) ps: [llength $below]"
 }
+puts "Measure slew and capacitance violations: [sta::max_slew_violation_count] [sta::max_capacitance_violation_count]"
 source scripts/area_kinds.tcl

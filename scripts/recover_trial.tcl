@@ -36,6 +36,7 @@ foreach step $::env(STEPS) {
   switch $step {
     sizing { recover_sizing $margin $::env(PERCENT) }
     sizing_raw { repair_timing -recover_power $::env(PERCENT) }
+    design { repair_design }
     hold {
       unset_dont_use $delay_cells
       repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -setup_margin $margin
@@ -47,6 +48,7 @@ foreach step $::env(STEPS) {
     estimate_parasitics -placement
   }
   recovery_summary $step $margin
+  puts "Slew and capacitance violations after $step: [sta::max_slew_violation_count] [sta::max_capacitance_violation_count]"
   set losses [margin_losses $before $margin]
   puts "Margin losses after $step: [llength $losses] [lrange $losses 0 9]"
   puts "Step $step: [expr {[clock seconds] - $start}] s"
