@@ -1,6 +1,9 @@
 source flow/common.tcl
 source flow/corners.tcl
 source flow/recover.tcl
+if {[info exists ::env(EXTRA)]} {
+  source $::env(EXTRA)
+}
 set_thread_count 4
 
 read_db $::env(DB)
@@ -34,7 +37,11 @@ recovery_summary start $margin
 foreach step $::env(STEPS) {
   set start [clock seconds]
   switch $step {
-    sizing { recover_sizing $margin $::env(PERCENT) }
+    sizing {
+      set masters [master_snapshot]
+      recover_sizing $margin $::env(PERCENT)
+    }
+    restore { restore_slew_drivers $masters }
     sizing_raw { repair_timing -recover_power $::env(PERCENT) }
     design { repair_design }
     hold {
