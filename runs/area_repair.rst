@@ -1,5 +1,5 @@
 Area recovery after the tree and after routing
-=============================================
+==============================================
 
 The 1 GHz grade ``hayange_dpp_fast`` signs off at 6,910.9 µm² of cells
 (sign-off's ``cell_area_um2``, run 17, the same databases as run 19),
@@ -218,7 +218,12 @@ noticeable part of the 711 µm² between 6,910.9 µm² and the 6,200 µm²
 goal, which has to come from synthesis, and the grade keeps
 ``AREA_RECOVERY`` unset. ``flow/recover.tcl`` stops the stage on any
 lost margin or new slew or capacitance violation, so setting the variable
-today stops the hold fix rather than build a worse database.
+today stops the stage rather than build a worse database. Run through
+the trial script on ``5_cts.odb`` (``STEPS=area``), it stops with:
+
+.. code-block:: text
+
+   Error: recover_trial.tcl, 63 area recovery raised the slew and capacitance violations from 0 0 to 1581 1
 
 What was not checked
 --------------------

@@ -42,6 +42,7 @@ foreach step $::env(STEPS) {
       recover_sizing $margin $::env(PERCENT)
     }
     restore { restore_slew_drivers $masters }
+    area { recover_area $margin $::env(PERCENT) }
     sizing_raw { repair_timing -recover_power $::env(PERCENT) }
     design { repair_design }
     hold {
