@@ -17,13 +17,17 @@ Levers at placement (runs 14a, 14b and 15)
 
 ``make fast-lever-base`` and ``make fast-lever-slvt`` build the two
 placements before the levers; the grade's own placement is run 15's.
+Both targets were rebuilt from an empty folder of their own for release
+1.3 (run 20, below), and gave the figures of this table. The synthesized
+count of 14a and 14b, first given as the frozen level's 41,945, is that of
+the grade's speed netlist, which is release 1.1's function.
 
 =============================== ================ ================ ================
                                 14a: base        14b: lever 1     15: lever 2
 =============================== ================ ================ ================
 Synthesis script                speed            speed            area
 Placement setup margin          none             60 ps            60 ps
-Cells synthesized               41,945           41,945           57,877
+Cells synthesized               42,413           42,413           57,877
 Cells placed                    44,320           44,410           59,923
 SLVT cells (own check)          58 (0.1%)        1,578 (3.6%)     144 (0.2%)
 Worst setup slack, flow SDC     -1.4 ps          +28.5 ps         +44.9 ps
@@ -287,3 +291,28 @@ Spares. ``flow/spares.tcl`` placed the grade's spares by the plan of the
 register within 19.4 µm of a group. The base of 1.1 has 40 groups and 520
 cells; the grade's larger netlist fills more grid windows. They are counted
 apart from the 57,877 synthesized cells.
+
+Lever placements rebuilt from empty (run 20)
+--------------------------------------------
+
+Runs 14a and 14b had been built in side folders and renamed into place. For
+release 1.3, ``make fast-lever-base fast-lever-slvt`` ran at commit f19ec58
+into an empty ``build/fast_levers`` (8 threads a stage, 25 min 24 s in all):
+
+.. code-block:: text
+
+   base  1_synth 182.9 s, 2_floorplan 11.7, 3_pdn 67.5, 4_place 448.3
+   slvt  1_synth 176.6 s, 2_floorplan 9.5,  3_pdn 71.0, 4_place 523.5
+   both  Cells: 35424 logic (3741 flops, 21 clock gates), 2850 buffers, 4139 ties, 20 macros
+   base  SLVT share: 0.1% (58 SLVT, 44241 LVT, 21 RVT of 44320 cells in hayange_dpp)
+   slvt  SLVT share: 3.6% (1578 SLVT, 42811 LVT, 21 RVT of 44410 cells in hayange_dpp)
+
+Every class of the table above came out the same to 0.1 ps
+(``4_place_classes.rpt``: base raster -0.3, ``u_scorer`` +11.0, tester
++32.4, ``u_rank`` macro inputs +111.0 with the lead, inputs +21.9,
+outputs +97.3; slvt raster +29.5, ``score`` at the top +40.9, tester
++32.4, ``u_rank`` macro inputs +154.5, inputs +67.4, outputs +97.3). The
+table's worst slack of -1.4 ps for 14a is the stage report's with the
+lead, which this target does not write. Both netlists are the same file
+(SHA-256 0f5e3037dee9a479), the speed netlist that the metal ECO level
+synthesizes for equivalence.
