@@ -6,10 +6,13 @@ requirements and working concrete cases through it: frame sizes against the
 bin numbering, timing budgets against the slow-corner Liberty, reset and clock
 gating against the pipeline, and the flow control against the writer. Every
 fault below was shown by a failing case, and the plan was changed before the
-RTL was written. A second reading of the plan added P1 and P2. The plan of
-the 1 GHz speed grade, ``hayange_dpp_fast``, was read the same way before
-the grade's work, against the requirements, the released RTL and bench and
-the budgets, which added G1 to G4. Severity S is serious and M minor.
+RTL was written. A second reading of the plan added R9 and R10 (P1 and P2
+up to release 1.2). The plan of the 1 GHz speed grade,
+``hayange_dpp_fast``, was read the same way before the grade's work,
+against the requirements, the released RTL and bench and the budgets, which
+added G1 to G4. Its plan for area recovery and a balanced clock tree
+(release 1.3) was read against the flow scripts and the run records, which
+added P1 to P7. Severity S is serious and M minor.
 
 The "covered by" column names the testbench run (``+test=NAME`` in
 ``design.json``) or the flow run that shows the case.
@@ -112,7 +115,7 @@ The "covered by" column names the testbench run (``+test=NAME`` in
        the logic band.
      - Clock-tree run: hold at FF on every macro input pin, with the macro
        clock arrivals against the register mean, reported in ``runs/``.
-   * - P1
+   * - R9
      - S
      - The formula ``i = rW + c`` and the example's count of 323 bins
        disagree. With W = 9 the short rows leave a gap at their last index,
@@ -124,7 +127,7 @@ The "covered by" column names the testbench run (``+test=NAME`` in
        that the last index of each short row is unused, and that the count
        is W times the number of rows (342 for the example).
      - ``geometry`` (W = 9, 342 bins, both phases, every used bin checked).
-   * - P2
+   * - R10
      - S
      - Under verdict backpressure, a credit count sized only by the FIFO can
        let an eighth pair be accepted before any verdict is taken. The
@@ -182,6 +185,77 @@ The "covered by" column names the testbench run (``+test=NAME`` in
        Makefile's ``signoff`` rule.
      - The release run of all four levels, uninterrupted, from a clean
        checkout and an empty build folder.
+   * - P1
+     - S
+     - 1 GHz grade, area recovery: the flow already maps adds to a
+       Kogge-Stone carry before ABC, and the speed script's restructuring
+       turns the raster's setup subtract back into ten MAJx2 cells. A prefix
+       adder asked of synthesis or written in the RTL lands on run 14b
+       (+28.5 ps with 3.6% SLVT), short of G3's +30 ps.
+     - The named chains are mapped and kept before ``abc``, or the area
+       script runs only on the modules or cones that need it.
+     - The wire-free class table of the new netlist beside run 15's, and
+       the grade's placement against +30 ps (``runs/synth_lever.rst``).
+   * - P2
+     - S
+     - Fewer cells need not mean less power. Release 1.1's netlist drew
+       8.5 mW in cells at 850 MHz (run 10), about 10 mW at 1 GHz, more than
+       the grade's 9.6 mW, so a 10% cut in cell power had no lever behind
+       it. IR at VSS has 1.5 mV of room and need not fall with power.
+     - Power is bounded at run 17's 119.3 mW, with sign-off's split read on
+       run 17 and on each lever's build, and IR read after each placement
+       change.
+     - Sign-off's power split in each lever's record; the grade's sign-off
+       run with ``power_mw`` and ``cell_area_um2`` as goals in
+       ``signoff/hayange_dpp_fast.toml``.
+   * - P3
+     - S
+     - Spare-only clock groups are never balanced and came up to 75 ps
+       after the mean in run 15, while the windows of the groups and gates
+       already use most of 70 ps.
+     - Every group is balanced, spare-only ones too, and the 70 ps is
+       divided between the balancing window (10 ps either side), the
+       widest subtree's spread (at most 30 ps) and repair.
+     - The own clock check on the final tree (``make own-checks-fast``):
+       register skew at SS at most 70 ps with the spare flops counted.
+   * - P4
+     - S
+     - The SRAM taps are hung after the balance and load its taps. In run
+       15 they moved the mean by 26 ps, which undid the balance, and
+       nothing balanced again.
+     - One loop after the SRAM taps measures groups, gates and SRAM leads
+       against the current mean each round and moves the worst. Skew and
+       lead are judged on the final tree after repair.
+     - The clock tree record with groups, gates and leads before and after
+       the loop (``runs/clock_tree_fast.rst``), and the own clock check
+       after the hold fix: least SRAM clock lead at FF at least 55 ps.
+   * - P5
+     - M
+     - The leaf check measures a group's register centre from its buffer,
+       which the leaf move already brings within 10 µm, so a 50 µm limit on
+       it cannot fail while registers lie 62 µm from their buffer.
+     - The grade's tree stage checks the farthest register from its leaf
+       buffer against 50 µm.
+     - The stage's check seen failing once on a database with a far
+       register, then passing (``runs/clock_tree_fast.rst``).
+   * - P6
+     - M
+     - RVT was offered for leakage, but the flow reads RVT only for flops
+       and buffers, sets every RVT cell dont_use after synthesis, and
+       sign-off's power corner is the typical one, where logic leakage is
+       small.
+     - RVT is not a lever. SLVT goes back to LVT where slack allows.
+     - Sign-off's leakage figure in the power split of each lever's record.
+   * - P7
+     - M
+     - Balancing moves the register mean, which sets the clock tree paths
+       on the timing model's ``clk`` pin. The top balances its own tree and
+       counts the port budgets from them.
+     - The clock tree paths at SS and FF stay within 20 ps of release 1.2's.
+     - ``make fast-clock-paths``: minimum and maximum clock tree path, rise
+       and fall, at SS and FF in the grade's hand-off views against release
+       1.2's (``flow/clock_paths_1_2.txt``), first seen failing on a path
+       moved by 21 ps.
 
 Status
 ------
@@ -190,8 +264,8 @@ Status
 Rows         Status
 ============ ================================================================
 R1, R3, R4,  Pass. The named runs pass in ``make bench`` and in sign-off's
-R6, R7, P1,  ``bench`` check, and ``tests/reset_x`` passes.
-P2
+R6, R7, R9,  ``bench`` check, and ``tests/reset_x`` passes.
+R10
 R2           Pass. ``tests/reset_x`` and ``reset_min`` pass, and sign-off's
              gate-level runs from random starts and from all ones pass on the
              synthesized and the final netlist of both databases (run 10).
@@ -223,4 +297,5 @@ G4           Pass. ``make release`` (``make signoff`` with the release
              used memory peaked at 34.6 GB of 47 GB.
 ============ ================================================================
 
-Every serious row (R1 to R5, P1, P2, G1 to G4) has its run passing.
+Every serious row of releases 1.0 to 1.2 (R1 to R5, R9, R10, G1 to G4)
+has its run passing.

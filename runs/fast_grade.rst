@@ -18,7 +18,7 @@ Levers at placement (runs 14a, 14b and 15)
 ``make fast-lever-base`` and ``make fast-lever-slvt`` build the two
 placements before the levers; the grade's own placement is run 15's.
 Both targets were rebuilt from an empty folder of their own for release
-1.3 (run 20, below), and gave the figures of this table. The synthesized
+1.3 (run 21, below), and gave the figures of this table. The synthesized
 count of 14a and 14b, first given as the frozen level's 41,945, is that of
 the grade's speed netlist, which is release 1.1's function.
 
@@ -292,7 +292,7 @@ register within 19.4 µm of a group. The base of 1.1 has 40 groups and 520
 cells; the grade's larger netlist fills more grid windows. They are counted
 apart from the 57,877 synthesized cells.
 
-Lever placements rebuilt from empty (run 20)
+Lever placements rebuilt from empty (run 21)
 --------------------------------------------
 
 Runs 14a and 14b had been built in side folders and renamed into place. For

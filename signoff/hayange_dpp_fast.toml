@@ -101,3 +101,14 @@ reason = "bits 5:0 of the verdict word are reserved and driven as zero"
 what = "unread_input"
 names = ["tiler_data[173]", "tiler_data[174]", "tiler_data[175]"]
 reason = "bits 175:173 of the tiler word are reserved"
+
+# AREA AND POWER OF RELEASE 1.3
+# Release 1.2's grade drew 119.3 mW, which stays the bound, and its
+# standard cells took 6,910.9 um2. Release 1.3 takes that area down by 10%.
+[[goal]]
+figure = "cell_area_um2"
+max = 6200
+
+[[goal]]
+figure = "power_mw"
+max = 119.3
