@@ -54,6 +54,17 @@ if {$count != 24} {
   error "expected 24 macro clock pins, found $count"
 }
 puts [format "%s corner: least SRAM clock lead %.1f ps" $::env(CORNER) $least]
-if {$::env(CORNER) eq "fast" && $least < 50} {
-  error [format "SRAM clock lead %.1f ps at the fast corner is under 50 ps" $least]
+
+# BARS
+# The 1 GHz grade's own checks raise the lead bar (CLOCK_LEAD_BAR) and bound
+# the register skew at the slow corner (CLOCK_SKEW_LIMIT).
+set lead_bar 50
+if {[info exists ::env(CLOCK_LEAD_BAR)]} {
+  set lead_bar $::env(CLOCK_LEAD_BAR)
+}
+if {$::env(CORNER) eq "fast" && $least < $lead_bar} {
+  error [format "SRAM clock lead %.1f ps at the fast corner is under %s ps" $least $lead_bar]
+}
+if {[info exists ::env(CLOCK_SKEW_LIMIT)] && $::env(CORNER) eq "slow" && $last - $first > $::env(CLOCK_SKEW_LIMIT)} {
+  error [format "register skew %.1f ps at the slow corner is over %s ps" [expr {$last - $first}] $::env(CLOCK_SKEW_LIMIT)]
 }
