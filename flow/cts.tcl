@@ -174,6 +174,85 @@ if {[info exists ::env(LEAF_CENTRE)]} {
   detailed_placement
   puts "Leaf buffers moved to their registers' centre: $moved_leaves"
 }
+
+# LEAF SPLIT
+# With LEAF_FARTHEST the grade bounds the farthest register from its leaf.
+# A leaf beyond that, less 5 um for legalization, moves to the centre of its
+# registers' box, and if that is not enough its registers are halved along
+# the box's longer side, the second half on a new buffer beside the first.
+# In run 19 one leaf of the tester's result gate reached 50.7 um.
+if {[info exists ::env(LEAF_FARTHEST)]} {
+  set split_limit [expr {$::env(LEAF_FARTHEST) - 5}]
+  proc register_box {iterms} {
+    set xs {}
+    set ys {}
+    foreach iterm $iterms {
+      lassign [[$iterm getInst] getLocation] x y
+      lappend xs $x
+      lappend ys $y
+    }
+    return [list [tcl::mathfunc::min {*}$xs] [tcl::mathfunc::min {*}$ys] [tcl::mathfunc::max {*}$xs] [tcl::mathfunc::max {*}$ys]]
+  }
+  set queue {}
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK"} continue
+    set driver [lsearch -inline -exact -index 1 [lmap iterm [$net getITerms] {list $iterm [$iterm getIoType]}] OUTPUT]
+    if {$driver eq "" || ![string match BUF* [[[[lindex $driver 0] getInst] getMaster] getName]]} continue
+    lappend queue $net
+  }
+  set splits 0
+  while {[llength $queue]} {
+    set net [lindex $queue 0]
+    set queue [lrange $queue 1 end]
+    set driver ""
+    set registers {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm getIoType] eq "OUTPUT"} {
+        set driver [$iterm getInst]
+      } elseif {[string match SDF* [[[$iterm getInst] getMaster] getName]]} {
+        lappend registers $iterm
+      }
+    }
+    if {![llength $registers]} continue
+    lassign [$driver getLocation] x y
+    set farthest 0
+    foreach iterm $registers {
+      lassign [[$iterm getInst] getLocation] register_x register_y
+      set farthest [expr {max($farthest, abs($register_x - $x) + abs($register_y - $y))}]
+    }
+    if {[ord::dbu_to_microns $farthest] <= $split_limit} continue
+    lassign [register_box $registers] x0 y0 x1 y1
+    $driver setLocation [expr {($x0 + $x1) / 2}] [expr {($y0 + $y1) / 2}]
+    if {[ord::dbu_to_microns [expr {($x1 - $x0 + $y1 - $y0) / 2}]] <= $split_limit || [llength $registers] < 2} {
+      puts "Leaf [$driver getName] moved to its registers' box centre"
+      continue
+    }
+    set axis [expr {$x1 - $x0 >= $y1 - $y0 ? 0 : 1}]
+    set ordered [lsort -integer -index 1 [lmap iterm $registers {list $iterm [lindex [[$iterm getInst] getLocation] $axis]}]]
+    set half [expr {[llength $ordered] / 2}]
+    set second [lmap entry [lrange $ordered $half end] {lindex $entry 0}]
+    set first [lmap entry [lrange $ordered 0 $half-1] {lindex $entry 0}]
+    set buffer [odb::dbInst_create $block [$driver getMaster] clock_leaf_split_$splits]
+    set split_net [odb::dbNet_create $block clock_leaf_split_$splits]
+    $split_net setSigType CLOCK
+    [$buffer findITerm A] connect [[$driver findITerm A] getNet]
+    [$buffer findITerm Y] connect $split_net
+    foreach iterm $second {
+      $iterm disconnect
+      $iterm connect $split_net
+    }
+    lassign [register_box $second] x0 y0 x1 y1
+    $buffer setLocation [expr {($x0 + $x1) / 2}] [expr {($y0 + $y1) / 2}]
+    $buffer setPlacementStatus PLACED
+    lassign [register_box $first] x0 y0 x1 y1
+    $driver setLocation [expr {($x0 + $x1) / 2}] [expr {($y0 + $y1) / 2}]
+    puts "Leaf [$driver getName] split, [llength $second] of its registers on [$buffer getName]"
+    lappend queue $net $split_net
+    incr splits
+  }
+  detailed_placement
+  puts "Leaves split: $splits"
+}
 estimate_parasitics -placement
 
 # LEAF DISTANCE
@@ -182,46 +261,51 @@ estimate_parasitics -placement
 # 1 GHz grade allows 60 um (LEAF_LIMIT): its placement left a tester group
 # at 53 um and one raster flop at 55 um, and sign-off's clock slew limit and
 # the own clock check judge their slew.
-set leaf_limit 50
-if {[info exists ::env(LEAF_LIMIT)]} {
-  set leaf_limit $::env(LEAF_LIMIT)
-}
-set far_groups {}
-set clock_nets 0
-foreach net [$block getNets] {
-  set driver ""
-  set registers {}
-  foreach iterm [$net getITerms] {
-    set inst [$iterm getInst]
-    if {[$iterm getIoType] eq "OUTPUT"} {
-      set driver $inst
-    } elseif {[string match SDF* [[$inst getMaster] getName]] && [[$iterm getMTerm] getName] eq "CLK"} {
-      lappend registers $inst
+# The 1 GHz grade checks every register against LEAF_FARTHEST instead.
+if {[info exists ::env(LEAF_FARTHEST)]} {
+  source flow/leaf_farthest.tcl
+} else {
+  set leaf_limit 50
+  if {[info exists ::env(LEAF_LIMIT)]} {
+    set leaf_limit $::env(LEAF_LIMIT)
+  }
+  set far_groups {}
+  set clock_nets 0
+  foreach net [$block getNets] {
+    set driver ""
+    set registers {}
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {[$iterm getIoType] eq "OUTPUT"} {
+        set driver $inst
+      } elseif {[string match SDF* [[$inst getMaster] getName]] && [[$iterm getMTerm] getName] eq "CLK"} {
+        lappend registers $inst
+      }
+    }
+    if {![llength $registers]} continue
+    if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]]} {
+      error "clock net [$net getName] of [llength $registers] registers has no buffer driving it"
+    }
+    incr clock_nets
+    set x 0
+    set y 0
+    foreach inst $registers {
+      lassign [$inst getLocation] register_x register_y
+      incr x $register_x
+      incr y $register_y
+    }
+    lassign [$driver getLocation] driver_x driver_y
+    set distance [ord::dbu_to_microns [expr {abs($x / [llength $registers] - $driver_x) + abs($y / [llength $registers] - $driver_y)}]]
+    if {$distance > $leaf_limit} {
+      lappend far_groups [format "%s, %d registers %.1f um from %s" [$net getName] [llength $registers] $distance [$driver getName]]
     }
   }
-  if {![llength $registers]} continue
-  if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]]} {
-    error "clock net [$net getName] of [llength $registers] registers has no buffer driving it"
+  if {!$clock_nets} {
+    error "no register clock nets found"
   }
-  incr clock_nets
-  set x 0
-  set y 0
-  foreach inst $registers {
-    lassign [$inst getLocation] register_x register_y
-    incr x $register_x
-    incr y $register_y
+  if {[llength $far_groups]} {
+    error "register groups more than $leaf_limit um from their clock buffer:\n[join $far_groups \n]"
   }
-  lassign [$driver getLocation] driver_x driver_y
-  set distance [ord::dbu_to_microns [expr {abs($x / [llength $registers] - $driver_x) + abs($y / [llength $registers] - $driver_y)}]]
-  if {$distance > $leaf_limit} {
-    lappend far_groups [format "%s, %d registers %.1f um from %s" [$net getName] [llength $registers] $distance [$driver getName]]
-  }
-}
-if {!$clock_nets} {
-  error "no register clock nets found"
-}
-if {[llength $far_groups]} {
-  error "register groups more than $leaf_limit um from their clock buffer:\n[join $far_groups \n]"
 }
 
 # REGISTER ARRIVALS
