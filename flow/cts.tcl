@@ -672,6 +672,10 @@ foreach entry $sram_buffers {
     [expr {$mean - [get_property [get_pins [lindex $entry 2]] arrival_max_rise]}] [lindex $entry 2]]
 }
 
+if {[info exists ::env(CLOCK_BALANCE)]} {
+  source flow/clock_balance.tcl
+}
+
 # CONSTRAINTS
 # Read again with the tree built, so that clocks are propagated and the
 # port budgets count from the new register mean.
