@@ -71,7 +71,7 @@ $(STAMPS)/scan: $(FLOW_DIR)/4_place.odb FORCE
 	$(call stamp,$< flow/scan.tcl scripts/scan_chains.tcl $(FLOW_COMMON) $(SDC),$(call level_vars,DPP_PERIOD))
 
 $(STAMPS)/cts: $(FLOW_DIR)/4_scan.odb FORCE
-	$(call stamp,$< flow/cts.tcl flow/corners.tcl $(FLOW_COMMON) $(SDC),$(call level_vars,DPP_PERIOD SRAM_LEAD CTS_SETUP_MARGIN LEAF_LIMIT CLOCK_GROUP_DISTANCE GROUP_LEAD SLVT_USED_ONLY LEAF_CENTRE GATE_PORT_BALANCE))
+	$(call stamp,$< flow/cts.tcl flow/leaf_farthest.tcl flow/clock_balance.tcl flow/corners.tcl $(FLOW_COMMON) $(SDC),$(call level_vars,DPP_PERIOD SRAM_LEAD CTS_SETUP_MARGIN LEAF_LIMIT CLOCK_GROUP_DISTANCE GROUP_LEAD SLVT_USED_ONLY LEAF_CENTRE GATE_PORT_BALANCE LEAF_FARTHEST CLOCK_BALANCE BALANCE_SRAM_LEAD))
 
 $(STAMPS)/route: $(FLOW_DIR)/5_cts.odb FORCE
 	$(call stamp,$< flow/route.tcl flow/corners.tcl $(FLOW_COMMON) $(SDC),$(call level_vars,DPP_PERIOD ROUTE_SETUP_MARGIN SLVT_USED_ONLY))
@@ -262,10 +262,10 @@ own-checks: gds fix eco metal
 	  bash scripts/signoff_checks.sh || status=1; \
 	exit $$status
 
-# The same checks on the grade's database. Its spares are unused, as in
-# hayange_dpp, so it has no ECO_APPLIED.
+# The same checks on the grade's database, with the grade's clock bars. Its
+# spares are unused, as in hayange_dpp, so it has no ECO_APPLIED.
 own-checks-fast: fast
-	env DPP_PERIOD=$(FAST_PERIOD) FLOW_DIR=$(FAST_FLOW_DIR) DESIGN_JSON=$(FAST_DESIGN_JSON) \
+	env DPP_PERIOD=$(FAST_PERIOD) $(FAST_CLOCK_BARS) FLOW_DIR=$(FAST_FLOW_DIR) DESIGN_JSON=$(FAST_DESIGN_JSON) \
 	  OWN_CHECKS_DIR=build/signoff/own_fast bash scripts/signoff_checks.sh
 
 # Release: every level's sign-off run with the release bars, then the

@@ -27,16 +27,26 @@ FAST_SIGNOFF_DIR := build/signoff/hayange_dpp_fast
 #                       (placement sees the target, the tree builds to it)
 #   PLACE_SETUP_MARGIN, CTS_SETUP_MARGIN, ROUTE_SETUP_MARGIN
 #                       setup repair margins in ps
-#   LEAF_LIMIT          farthest register group from its clock buffer (tree)
+#   LEAF_FARTHEST       farthest register from its leaf buffer in um, in
+#                       place of the group centre's LEAF_LIMIT (tree)
 #   CLOCK_GROUP_DISTANCE
 #                       ungated flops farther than this from their centre get
 #                       a group buffer on the top-level tree; 0 takes all
+#   CLOCK_BALANCE       balancing loop after the SRAM taps as LEAD:HALF:SPREAD
+#                       in ps at SS: groups and gates within HALF of the
+#                       register mean less LEAD, registers under each within
+#                       SPREAD (tree)
+#   BALANCE_SRAM_LEAD   the loop's SRAM lead target and window at SS, as
+#                       TARGET:LOW:HIGH (tree)
 FAST_PERIOD := 1000
 FAST_VARS := DPP_PERIOD=$(FAST_PERIOD) ABC_SCRIPT=$(FLOW_HOME)/scripts/abc_area.script PIN_FILE=flow/pins_1_1.tcl \
   TOP_STRAP_WIDTH=2.0 SRAM_LEAD=110:95:140 PLACE_SETUP_MARGIN=60 CTS_SETUP_MARGIN=25 ROUTE_SETUP_MARGIN=10 \
-  LEAF_LIMIT=60 CLOCK_GROUP_DISTANCE=0 GROUP_LEAD=15:15 SLVT_USED_ONLY=1 \
-  LEAF_CENTRE=10 GATE_PORT_BALANCE=1
+  LEAF_FARTHEST=50 CLOCK_GROUP_DISTANCE=0 SLVT_USED_ONLY=1 LEAF_CENTRE=10 \
+  CLOCK_BALANCE=0:10:30 BALANCE_SRAM_LEAD=128:118:150
 FAST_FILES := flow/pins_1_1.tcl
+# The grade's own clock check bars: register skew at SS and least SRAM
+# clock lead at FF, both in ps, on the hold-fixed database with its SPEF.
+FAST_CLOCK_BARS := CLOCK_SKEW_LIMIT=70 CLOCK_LEAD_BAR=55
 FAST_MAKE = $(MAKE) FLOW_DIR=$(FAST_FLOW_DIR) DESIGN_JSON=$(FAST_DESIGN_JSON) \
   LEVEL_VARS="$(FAST_VARS)" LEVEL_FILES="$(FAST_FILES)"
 
