@@ -189,6 +189,43 @@ proc mover_miss {mover mean subtree_means} {
   return [list $miss $arrival $goal]
 }
 
+proc balance_move {mover miss arrival goal round {reaches {60 120}}} {
+  global tried busy stuck subtrees
+  lassign $mover inst kind pins subtree
+  set input [balance_input $inst]
+  set input_net [$input getNet]
+  dict lappend tried $inst [$input_net getName]
+  set own [expr {$arrival - [pin_arrival [$inst getName]/[[$input getMTerm] getName]]}]
+  set choice {}
+  foreach reach $reaches {
+    set choice_miss [expr {abs($arrival - $goal) - 2}]
+    foreach tap [dict get $subtrees $subtree] {
+      set net [lindex $tap 0]
+      if {[$net getName] in [dict get $tried $inst] || [$net getName] in $busy} continue
+      if {$kind eq "leaf" && [$net getName] eq [[[$inst findITerm Y] getNet] getName]} continue
+      lassign [balance_wire $tap $inst] distance wire
+      if {$distance > $reach} continue
+      set expected [expr {[pin_arrival [lindex $tap 3]] + $wire + $own}]
+      if {abs($expected - $goal) < $choice_miss} {
+        set choice $tap
+        set choice_miss [expr {abs($expected - $goal)}]
+        set choice_expected $expected
+      }
+    }
+    if {$choice ne ""} break
+  }
+  if {$choice eq ""} {
+    dict set stuck $inst 1
+    return 0
+  }
+  puts [format "Balance round %d: %s %s at %.1f ps against %.1f, %.1f ps outside, to %s, %.1f ps expected" \
+    $round $kind [$inst getName] $arrival $goal $miss [[lindex $choice 0] getName] $choice_expected]
+  lappend busy [$input_net getName] [[lindex $choice 0] getName]
+  $input disconnect
+  $input connect [lindex $choice 0]
+  return 1
+}
+
 # ROUNDS
 # Each round the four worst movers on the ungated tree, on four different
 # taps, and the worst leaf of each subtree move, each to the untried tap of
@@ -196,8 +233,14 @@ proc mover_miss {mover mean subtree_means} {
 # nearest its goal. Leaves of different subtrees do not load each other's
 # taps, so they move together. A round takes some 10 s, most of it the
 # estimate and the timing update, which is why the ungated tree's movers go
-# four at a time. A tap within 60 um is taken first. A mover for which no untried tap
-# promises 2 ps nearer its goal is stuck and stays where it is.
+# four at a time. A tap within 60 um is taken first. A mover for which no
+# untried tap promises 2 ps nearer its goal is stuck and stays where it is.
+# No tap beyond 120 um is taken: a long wire on a tap near the root slows
+# every register under it, which the wire model does not see, and in a
+# first trial it moved the register mean by 36 ps in three rounds.
+# The loop ends when every mover is inside its window, or 12 rounds after
+# its least skew, which in the grade's first balanced tree came at round
+# 17 of 40.
 set tried [dict create]
 set stuck [dict create]
 set best_score ""
@@ -237,46 +280,14 @@ for {set round 0} {$round < $balance_rounds} {incr round} {
     set best_state $state
     set best_round $round
   }
-  if {!$outside} break
+  if {!$outside || $round - $best_round >= 12} break
   set moved 0
   set busy {}
   foreach subtree [dict keys $worst] {
     set count [expr {$subtree eq "top" ? $balance_moves : 1}]
     foreach entry [lrange [lsort -real -decreasing -index 1 [dict get $worst $subtree]] 0 $count-1] {
       lassign $entry mover miss arrival goal
-      lassign $mover inst kind
-      set input [balance_input $inst]
-      set input_net [$input getNet]
-      dict lappend tried $inst [$input_net getName]
-      set own [expr {$arrival - [pin_arrival [$inst getName]/[[$input getMTerm] getName]]}]
-      set choice {}
-      foreach reach {60 1e9} {
-        set choice_miss [expr {abs($arrival - $goal) - 2}]
-        foreach tap [dict get $subtrees $subtree] {
-          set net [lindex $tap 0]
-          if {[$net getName] in [dict get $tried $inst] || [$net getName] in $busy} continue
-          if {$kind eq "leaf" && [$net getName] eq [[[$inst findITerm Y] getNet] getName]} continue
-          lassign [balance_wire $tap $inst] distance wire
-          if {$distance > $reach} continue
-          set expected [expr {[pin_arrival [lindex $tap 3]] + $wire + $own}]
-          if {abs($expected - $goal) < $choice_miss} {
-            set choice $tap
-            set choice_miss [expr {abs($expected - $goal)}]
-            set choice_expected $expected
-          }
-        }
-        if {$choice ne ""} break
-      }
-      if {$choice eq ""} {
-        dict set stuck $inst 1
-        continue
-      }
-      puts [format "Balance round %d: %s %s at %.1f ps against %.1f, %.1f ps outside, to %s, %.1f ps expected" \
-        $round $kind [$inst getName] $arrival $goal $miss [[lindex $choice 0] getName] $choice_expected]
-      lappend busy [$input_net getName] [[lindex $choice 0] getName]
-      $input disconnect
-      $input connect [lindex $choice 0]
-      incr moved
+      incr moved [balance_move $mover $miss $arrival $goal $round]
     }
   }
   if {!$moved} break
@@ -296,6 +307,24 @@ if {$outside} {
   }
 }
 
+# SRAM buffers load the tree little, so those that the kept round left
+# outside their window move last, on their own, to taps within 60 um.
+set stuck [dict create]
+for {set round 0} {$round < 10} {incr round} {
+  estimate_parasitics -placement
+  set mean [lindex [register_mean] 0]
+  set moved 0
+  set busy {}
+  foreach mover $movers {
+    if {[lindex $mover 1] ne "sram"} continue
+    lassign [mover_miss $mover $mean {}] miss arrival goal
+    if {$miss > 0 && ![dict exists $stuck [lindex $mover 0]]} {
+      incr moved [balance_move $mover $miss $arrival $goal $round 60]
+    }
+  }
+  if {!$moved} break
+}
+
 # RESULT
 estimate_parasitics -placement
 lassign [register_mean] mean first last
@@ -309,10 +338,14 @@ foreach mover $movers {
   set arrival [mean_of $arrivals]
   puts [format "Balance %-5s %-36s %4d pins, %6.1f ps, %6.1f from the mean, %6.1f to %6.1f" $kind [$inst getName] \
     [llength $pins] $arrival [expr {$arrival - $mean}] [tcl::mathfunc::min {*}$arrivals] [tcl::mathfunc::max {*}$arrivals]]
-  if {$kind eq "sram" && [lindex [mover_miss $mover $mean {}] 0] > 0} {
+  if {$kind eq "sram" && $mean - [tcl::mathfunc::max {*}$arrivals] < $sram_low} {
     lappend outside [$inst getName]
   }
 }
+
+# Only a lead under the window stops the stage, since fast-corner hold at
+# the macros needs it. A lead over the window costs setup margin into the
+# macro, which repair and sign-off time.
 if {[llength $outside]} {
-  error "SRAM clock leads outside $sram_low to $sram_high ps after balancing: $outside"
+  error "SRAM clock leads under $sram_low ps after balancing: $outside"
 }
