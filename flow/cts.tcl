@@ -258,10 +258,10 @@ estimate_parasitics -placement
 # LEAF DISTANCE
 # A register group far from its clock buffer brings back the slew miss at
 # the registers, so the stage stops on any group more than 50 um away. The
-# 1 GHz grade allows 60 um (LEAF_LIMIT): its placement left a tester group
-# at 53 um and one raster flop at 55 um, and sign-off's clock slew limit and
-# the own clock check judge their slew.
-# The 1 GHz grade checks every register against LEAF_FARTHEST instead.
+# 1 GHz grade allowed 60 um in run 17 (LEAF_LIMIT): its placement left a
+# tester group at 53 um and one raster flop at 55 um, and sign-off's clock
+# slew limit and the own clock check judged their slew. It now checks every
+# register against LEAF_FARTHEST instead.
 if {[info exists ::env(LEAF_FARTHEST)]} {
   source flow/leaf_farthest.tcl
 } else {

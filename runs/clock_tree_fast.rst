@@ -1,0 +1,253 @@
+Clock tree balancing of the 1 GHz grade
+=======================================
+
+The grade ``hayange_dpp_fast`` signed off in run 17 with 129.0 ps of
+register skew at SS and a least SRAM clock lead of 50.5 ps at FF, on the
+hold-fixed database with its SPEF (``signoff/own_fast/clock_tree.log`` of
+run 19, which rebuilt run 17's databases byte for byte). The new bars are
+70 ps of skew at SS, 55 ps of lead at FF and 50 µm from a leaf buffer to
+its farthest register.
+
+Cause
+-----
+
+The skew lies between gated subtrees, not inside the ungated groups. On run
+19's tree estimate (``5_cts.odb``, placement parasitics, SS) the raster's
+bin gate spans 389.0 to 425.3 ps and the control's packet gate 531.8 to
+534.3 ps, against a register mean of 437.4 ps. Three things left it there:
+
+- The group loop (``GROUP_LEAD``) and the port gates (``GATE_PORT_BALANCE``)
+  balanced only some of the subtrees, and did so before the SRAM buffers
+  were hung. Hanging them moved the mean from 414.1 to 437.4 ps in run 19.
+- Groups of spare flops alone stayed where the builder put them, up to
+  517.7 ps (``clock_group_buffer_19``).
+- The two largest raster subtrees spread by 36 and 37 ps inside themselves
+  (bin gate 389.0 to 425.3 ps, depth gate 418.5 to 455.8 ps), more than the
+  30 ps that the skew budget leaves them.
+
+Balancing loop
+--------------
+
+With ``CLOCK_BALANCE`` set, ``flow/cts.tcl`` runs ``flow/clock_balance.tcl``
+after the SRAM buffers are hung. The loop reads its state from the
+database, so it depends on no particular netlist. Its movers are:
+
+- every clock gate, moved by its CLK input, and judged by the mean of all
+  registers under it,
+- every group buffer, spare-only groups included, moved by its A input,
+- every SRAM buffer, moved by its A input, judged by the lead of its macro
+  clock pins against the register mean,
+- every leaf buffer under a gate or group buffer with two leaves or more,
+  moved by its A input to another buffer output of the same subtree, and
+  judged by its first and last register against the subtree's mean.
+
+Each round re-estimates the parasitics, measures every mover against the
+current register mean, moves the four worst movers of the ungated tree (to
+four different taps) and the worst leaf of each subtree, and records the
+register skew. A mover goes to the untried tap whose arrival, with the group
+loop's wire model, comes nearest its goal, within 60 µm if it can. The loop
+stops when every mover is within its window or 12 rounds after the least
+skew, and the tree is then put back as it was in the round of least skew,
+SRAM leads outside their window counting twice. SRAM buffers still outside
+then move on their own, to taps within 60 µm. The stage stops only on an
+SRAM lead under the window.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Variable
+     - Grade value
+     - Meaning
+   * - ``CLOCK_BALANCE``
+     - ``0:10:30``
+     - Gates and groups within 10 ps of the register mean, registers of a
+       subtree within 30 ps
+   * - ``BALANCE_SRAM_LEAD``
+     - ``128:118:150``
+     - SRAM lead target and window at SS
+   * - ``LEAF_FARTHEST``
+     - ``50``
+     - Farthest register from its leaf buffer, in µm
+
+The 118 ps floor at SS comes from run 19, where a 103.5 ps estimate at SS
+gave 57.3 ps at FF on ``5_cts.odb`` and 50.5 ps at FF after route and hold
+fix. ``GROUP_LEAD``, ``GATE_PORT_BALANCE`` and ``LEAF_LIMIT`` are no longer
+in ``FAST_VARS``. Their code stays for anyone who sets them.
+
+Farthest register
+-----------------
+
+The released check measures a group's register centre from its buffer. The
+grade's stage now measures every register from the buffer that drives its
+clock pin (``flow/leaf_farthest.tcl``) and stops above 50 µm. Before the
+check, a leaf whose farthest register lies beyond 45 µm moves to the centre
+of its registers' box, and one still beyond is split along the box's longer
+side onto a second buffer of the same cell.
+
+On run 19's tree the check alone found 25 registers beyond 50 µm, all under
+``clkbuf_1_0__f_u_tester.result_clk`` (farthest 50.7 µm). With the four
+leaves beyond 45 µm moved to their box centres the farthest register lay
+39.6 µm from its buffer, and no leaf needed a split. The new stage gave the
+same four moves and the same 39.6 µm.
+
+``tests/leaf_far/run.sh`` runs the check on a database as built, where it
+must pass, and then with the first register moved 100 µm from its buffer in
+memory, where it must stop and name that register.
+
+Own clock check bars
+--------------------
+
+``scripts/clock_report.tcl`` takes two bars from the environment, which
+``own-checks-fast`` alone sets (``FAST_CLOCK_BARS`` in ``mk/fast.mk``). The
+released levels keep the 50 ps lead bar and no skew bar.
+
+- ``CLOCK_SKEW_LIMIT=70`` stops the check at SS on a register skew above
+  70 ps.
+- ``CLOCK_LEAD_BAR=55`` stops it at FF on a least SRAM lead under 55 ps.
+
+Both fail on run 17's ``7_fix.odb`` with ``7_fix.spef`` (run 19's copy), with
+exit status 1::
+
+   slow corner: 3790 registers, insertion delay 354.5 to 483.5 ps, mean 395.5 ps (early 342.8 ps), skew 129.0 ps
+   Error: clock_report.tcl, 70 register skew 129.0 ps at the slow corner is over 70 ps
+   fast corner: least SRAM clock lead 50.5 ps
+   Error: clock_report.tcl, 67 SRAM clock lead 50.5 ps at the fast corner is under 55 ps
+
+Trials
+------
+
+Every trial is the grade's tree stage through ``make ... cts`` on run 19's
+``4_scan.odb`` at 8 threads, judged by the stage's own estimate. Before the
+stage runs, the loop was tried by itself on copies of run 19's
+``5_cts.odb``.
+
+- The first stage run kept round 17 of 40 (64.7 ps of skew at SS) and then
+  stopped on one SRAM lead of 156.9 ps, over the 150 ps top of the window.
+  After round 17 the skew climbed back to 105 ps as the register mean moved
+  from 460.6 to 472.5 ps.
+- The second run allowed no tap beyond 120 µm. It kept round 13 of 25
+  (86.5 ps) and stopped on five leads under 118 ps.
+- The third run is the committed code. Its rounds gave the first run's
+  figures to the tenth of a picosecond wherever we had noted them (rounds 0
+  to 4 and 7 to 29, the first run's log being overwritten since). The loop
+  stopped at round 29
+  and kept round 17. One SRAM buffer then moved (lead 156.9 to 146.2 ps),
+  which took the skew from 64.7 to 70.7 ps.
+
+Result
+------
+
+Run 19's figures are its ``5_cts_clock.rpt``, ``5_cts_summary.rpt`` and
+stage log (the estimate), and its own check on ``7_fix.odb`` with SPEF. The
+balanced tree's figures are the third run's ``5_cts.odb`` with the same
+reports.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Run 19, tree estimate
+     - Run 19, hold-fixed with SPEF
+     - Balanced, tree estimate
+   * - Register skew at SS
+     - 145.3 ps
+     - 129.0 ps
+     - 70.7 ps
+   * - Register skew at FF
+     - 87.7 ps
+     - 80.8 ps
+     - 48.1 ps
+   * - Insertion delay at SS (mean)
+     - 389.0 to 534.3 ps (437.4)
+     - 354.5 to 483.5 ps (395.5)
+     - 414.2 to 484.9 ps (460.3)
+   * - Least SRAM lead at SS
+     - 103.5 ps
+     - 93.3 ps
+     - 119.9 ps
+   * - Least SRAM lead at FF
+     - 57.3 ps
+     - 50.5 ps
+     - 66.8 ps
+   * - Farthest register from its buffer
+     - 50.7 µm
+     - not measured
+     - 39.6 µm
+   * - Setup at SS after the stage's repair (total)
+     - +6.5 ps (0)
+     -
+     - -15.4 ps (-180.3 ps)
+   * - Hold at SS, FF after the stage's repair
+     - +17.6, +15.0 ps
+     -
+     - +24.2, +13.1 ps
+   * - Hold buffers inserted by the stage
+     - 102
+     -
+     - 1,335
+   * - Cells, cell area
+     - 58,267, 6,873.8 µm²
+     -
+     - 58,546, 6,902.7 µm²
+
+Subtrees at SS on the tree estimate, first to last register (mean), in ps:
+
+============================= ====================== ======================
+Clock gate                    Run 19                 Balanced
+============================= ====================== ======================
+``u_control.u_packet_gate``   531.8 to 534.3 (532.8) 481.4 to 483.9 (482.4)
+``u_input.u_word_gate``       449.8 to 457.0 (452.9) 464.8 to 472.0 (467.9)
+``u_rank.u_request_gate``     497.6 to 500.3 (498.5) 474.9 to 477.6 (475.8)
+``u_rank.u_second_gate``      478.6 to 481.6 (480.1) 443.6 to 446.6 (445.1)
+``u_rank.u_stage4_gate``      477.1 to 484.1 (478.9) 442.1 to 449.2 (443.9)
+``u_rank.u_stage5_gate``      442.5 to 459.4 (451.7) 437.6 to 454.5 (446.8)
+``u_raster.u_bin_gate``       389.0 to 425.3 (406.3) 414.2 to 478.8 (458.7)
+``u_raster.u_depth_gate``     418.5 to 455.8 (437.1) 436.2 to 458.6 (447.6)
+``u_raster.u_edge_gate``      405.1 to 419.6 (412.2) 471.5 to 484.9 (478.5)
+``u_raster.u_product_x_gate`` 450.6 to 462.0 (455.9) 458.6 to 470.0 (463.8)
+``u_raster.u_product_y_gate`` 455.9 to 467.9 (461.5) 462.2 to 474.1 (467.8)
+``u_raster.u_setup_gate``     431.0 to 448.8 (436.2) 453.4 to 471.1 (458.6)
+``u_raster.u_sum_gate``       417.0 to 431.2 (420.6) 441.1 to 452.2 (444.7)
+``u_scorer.u_stage1_gate``    449.5 to 461.3 (456.8) 464.1 to 475.8 (471.4)
+``u_scorer.u_stage2_gate``    417.6 to 431.2 (425.0) 451.4 to 465.0 (458.8)
+``u_scorer.u_stage3_gate``    449.5 to 462.9 (454.8) 463.9 to 477.4 (469.3)
+``u_scorer.u_stage4_gate``    436.1 to 462.3 (446.9) 431.2 to 451.5 (441.8)
+``u_tester.u_result_gate``    480.5 to 490.4 (483.8) 444.4 to 453.0 (447.9)
+``u_tester.u_stage1_gate``    419.5 to 425.2 (423.3) 453.5 to 459.2 (457.4)
+``u_tester.u_stage2_gate``    437.5 to 443.1 (440.8) 461.9 to 467.6 (465.2)
+``u_verdict.u_queue_gate``    430.8 to 432.9 (431.7) 452.1 to 454.2 (453.0)
+============================= ====================== ======================
+
+The means of the ungated groups spanned 400.0 to 517.7 ps in run 19 and
+434.1 to 478.4 ps after balancing, the spare-only groups included.
+
+What the loop did not reach
+---------------------------
+
+- The loop never had every mover inside its window. 28 were outside when
+  it stopped, and the kept round has gate means from 441.8 ps (scorer
+  stage 4) to 482.4 ps (control packet gate) against a mean of 460.3 ps,
+  where the window is 10 ps either side.
+- The spread inside subtrees improved for the depth gate (37.3 to 22.4 ps)
+  and the scorer's stage 4 (26.2 to 20.3 ps), but the bin gate went from
+  36.3 to 64.6 ps. Its earliest leaf, at 414.2 ps, is now the earliest
+  register of the block and sets the skew with the edge gate's 484.9 ps.
+  Moving a leaf one level of the subtree moves it by a whole buffer, about
+  25 ps, so the bin gate's leaves need a finer step, a buffer of another
+  size or a tap wire chosen for the delay, which we did not try.
+- The taps of the ungated tree are few (31), and a mover placed far from
+  its tap loads a trunk net, which moves every register below. The rounds
+  are not monotonic, which is why the loop keeps the best round rather than
+  the last.
+- The SRAM floor of 118 ps at SS costs setup into the macros. On the tree
+  estimate with the func SDC the worst setup path at SS is a write into
+  score bank 3 (``u_rank.forward_word[38]`` to
+  ``u_rank.gen_bank[3].u_score_rf.u_macro``) at -11.7 ps, launched at
+  443.4 ps and captured at 291.6 ps with 20.6 ps of common path credit.
+  Run 19's worst path there was ``verdict_ready`` into the verdict queue, at
+  +10.3 ps. The stage's repair ended at -15.4 ps at SS.
+- Hold repair in the stage inserted 1,335 delay cells against 102 in run
+  19, for 1,973 endpoints against 1,681. The worst hold before repair was a
+  scan input, ``u_raster.edge_depth[1]/SI``, at -64.1 ps. We think the
+  scan hops between subtrees that the loop pulled apart cost most of them,
+  but we did not count the cells by endpoint.
