@@ -221,6 +221,52 @@ Clock gate                    Run 19                 Balanced
 The means of the ungated groups spanned 400.0 to 517.7 ps in run 19 and
 434.1 to 478.4 ps after balancing, the spare-only groups included.
 
+After route and hold fix
+-----------------------
+
+The balanced tree went through ``make ... route fix`` in our build folder
+(``6_route`` 1,080 s, ``7_fix`` 620 s, both at 8 threads). The own clock
+check with the grade's bars, run by hand on ``7_fix.odb`` with
+``7_fix.spef`` (the commands of ``scripts/signoff_checks.sh``'s clock
+check), passes the lead bar and fails the skew bar::
+
+   slow corner: 3790 registers, insertion delay 372.1 to 446.8 ps, mean 415.5 ps (early 360.9 ps), skew 74.6 ps
+   slow corner: least SRAM clock lead 117.9 ps
+   Error: clock_report.tcl, 70 register skew 74.6 ps at the slow corner is over 70 ps
+   fast corner: 3790 registers, insertion delay 217.0 to 258.5 ps, mean 237.2 ps (early 206.9 ps), skew 41.5 ps
+   fast corner: least SRAM clock lead 65.4 ps
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure, hold-fixed database with SPEF
+     - Run 17 (run 19's copy)
+     - Balanced
+   * - Register skew at SS, FF
+     - 129.0, 80.8 ps
+     - 74.6, 41.5 ps
+   * - Least SRAM lead at SS, FF
+     - 93.3, 50.5 ps
+     - 117.9, 65.4 ps
+   * - Setup, hold at SS (``7_fix_summary.rpt``)
+     - +25.3, see run 19
+     - +16.3, +13.6 ps
+   * - Hold at FF
+     - see run 19
+     - +7.1 ps
+   * - Cells, cell area
+     - see run 19
+     - 58,672, 6,917.0 µm²
+
+The worst setup path at SS on ``7_fix.odb`` with ``7_fix.spef`` and the func
+SDC is again the raster's product stage, ``u_raster.setup_x_offset[0][0]``
+to ``u_raster.product_x_low[0][12]``, at +16.3 ps. It is launched at
+414.0 ps and captured at 367.4 ps, so it loses 46.5 ps to skew, of which
+23.6 ps comes back as common path credit. Run 17's worst path lost 32.9 ps
+(``runs/paths_fast.rst``). The route took back 3.9 ps of the tree
+estimate's skew, where run 19's lost 16.3 ps. The bin gate alone spans
+374.8 to 446.8 ps after the fix.
+
 What the loop did not reach
 ---------------------------
 
@@ -251,3 +297,26 @@ What the loop did not reach
   scan input, ``u_raster.edge_depth[1]/SI``, at -64.1 ps. We think the
   scan hops between subtrees that the loop pulled apart cost most of them,
   but we did not count the cells by endpoint.
+
+What was run
+------------
+
+- ``make FLOW_DIR=build/fast/flow DESIGN_JSON=build/fast/design.json
+  LEVEL_VARS="$(FAST_VARS)" LEVEL_FILES=flow/pins_1_1.tcl cts`` three times
+  on run 19's grade databases (``cts`` only, the earlier stamps held), then
+  ``route fix`` once on the third tree.
+- ``make FLOW_DIR=build/flow cts`` once on run 19's released databases,
+  without any grade variable. Its ``5_cts.odb`` has the sha256 of run 19's,
+  ``793c3a59...a941cb132``. The comment in ``flow/cts.tcl`` on
+  ``LEAF_LIMIT`` was reworded after that run, with no command changed.
+- ``scripts/clock_report.tcl`` with and without SPEF, and
+  ``scripts/clock_groups.tcl`` at SS, on the databases named above.
+- ``tests/leaf_far/run.sh`` on the balanced ``5_cts.odb`` (passes, and the
+  moved ``spare_4_flop``, 100.0 µm from ``clkbuf_1_0__f_clock_group_18``,
+  stops the check) and on run 19's ``5_cts.odb``, where the test fails
+  because the check stops on the database as built (50.7 µm).
+
+Not run: ``make own-checks-fast`` and sign-off on the new tree, the GDS,
+and any trial of a finer leaf step for the bin gate. The register skew at SS
+after the hold fix, 74.6 ps, misses the 70 ps bar, and the worst path's
+slack fell from +25.3 to +16.3 ps.
