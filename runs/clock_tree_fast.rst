@@ -249,13 +249,13 @@ check), passes the lead bar and fails the skew bar::
      - 93.3, 50.5 ps
      - 117.9, 65.4 ps
    * - Setup, hold at SS (``7_fix_summary.rpt``)
-     - +25.3, see run 19
+     - +25.3, +12.9 ps
      - +16.3, +13.6 ps
    * - Hold at FF
-     - see run 19
+     - +6.2 ps
      - +7.1 ps
    * - Cells, cell area
-     - see run 19
+     - 58,403, 6,891.7 µm²
      - 58,672, 6,917.0 µm²
 
 The worst setup path at SS on ``7_fix.odb`` with ``7_fix.spef`` and the func
@@ -263,8 +263,8 @@ SDC is again the raster's product stage, ``u_raster.setup_x_offset[0][0]``
 to ``u_raster.product_x_low[0][12]``, at +16.3 ps. It is launched at
 414.0 ps and captured at 367.4 ps, so it loses 46.5 ps to skew, of which
 23.6 ps comes back as common path credit. Run 17's worst path lost 32.9 ps
-(``runs/paths_fast.rst``). The route took back 3.9 ps of the tree
-estimate's skew, where run 19's lost 16.3 ps. The bin gate alone spans
+(``runs/paths_fast.rst``). Route and hold fix added 3.9 ps to the tree
+estimate's skew, where in run 19 they took 16.3 ps off it. The bin gate alone spans
 374.8 to 446.8 ps after the fix.
 
 What the loop did not reach
