@@ -269,11 +269,11 @@ own-checks-fast: fast
 	  OWN_CHECKS_DIR=build/signoff/own_fast bash scripts/signoff_checks.sh
 
 # Release: every level's sign-off run with the release bars, then the
-# hand-off views of the four levels, the grade's pin comparison with 1.1 and
-# its clock tree paths against release 1.2's.
+# hand-off views of the four levels, the grade's pin comparison with 1.1,
+# its clock tree paths against release 1.2's and its farthest-register check.
 release:
 	$(MAKE) signoff SIGNOFF_FLAGS=--release
-	$(MAKE) handoff fast-pins fast-clock-paths
+	$(MAKE) handoff fast-pins fast-clock-paths fast-leaf-far
 
 # CONTINUOUS INTEGRATION
 # Each sign-off call prints PARTIAL at best and exits non-zero on FAIL. The

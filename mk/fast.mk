@@ -138,6 +138,15 @@ fast-clock-paths-moved: $(FAST_FLOW_DIR)/handoff/hayange_dpp_slow.lib $(FAST_FLO
 	python3 scripts/clock_paths.py compare $(FAST_DIR)/moved_clock_paths.txt $(FAST_VIEWS) && code=0 || code=$$?; \
 	  test $$code -eq 1 || { echo "fast-clock-paths-moved: the comparison gave $$code on a moved path, not 1"; exit 1; }
 
+# FARTHEST REGISTER
+# The tree stage's check of the farthest register from its leaf buffer,
+# run on the grade's tree as built and with one register moved 100 um away,
+# where it must stop.
+.PHONY: fast-leaf-far
+
+fast-leaf-far: fast
+	bash tests/leaf_far/run.sh $(FAST_FLOW_DIR)/5_cts.odb
+
 # PLACEMENT BY PATH CLASS
 # The worst setup slack of each path class on the placed database, with
 # ideal clocks (scripts/path_classes.tcl), for the grade and its levers.
