@@ -71,7 +71,7 @@ $(STAMPS)/scan: $(FLOW_DIR)/4_place.odb FORCE
 	$(call stamp,$< flow/scan.tcl scripts/scan_chains.tcl $(FLOW_COMMON) $(SDC),$(call level_vars,DPP_PERIOD))
 
 $(STAMPS)/cts: $(FLOW_DIR)/4_scan.odb FORCE
-	$(call stamp,$< flow/cts.tcl flow/leaf_farthest.tcl flow/clock_balance.tcl flow/corners.tcl $(FLOW_COMMON) $(SDC),$(call level_vars,DPP_PERIOD SRAM_LEAD CTS_SETUP_MARGIN LEAF_LIMIT CLOCK_GROUP_DISTANCE GROUP_LEAD SLVT_USED_ONLY LEAF_CENTRE GATE_PORT_BALANCE LEAF_FARTHEST CLOCK_BALANCE BALANCE_SRAM_LEAD))
+	$(call stamp,$< flow/cts.tcl flow/leaf_farthest.tcl flow/clock_balance.tcl flow/corners.tcl $(FLOW_COMMON) $(SDC),$(call level_vars,DPP_PERIOD SRAM_LEAD CTS_SETUP_MARGIN LEAF_LIMIT CLOCK_GROUP_DISTANCE GROUP_LEAD SLVT_USED_ONLY LEAF_CENTRE GATE_PORT_BALANCE LEAF_FARTHEST CLOCK_BALANCE BALANCE_SRAM_LEAD BALANCE_FINE))
 
 $(STAMPS)/route: $(FLOW_DIR)/5_cts.odb FORCE
 	$(call stamp,$< flow/route.tcl flow/corners.tcl $(FLOW_COMMON) $(SDC),$(call level_vars,DPP_PERIOD ROUTE_SETUP_MARGIN SLVT_USED_ONLY))

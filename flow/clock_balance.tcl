@@ -190,7 +190,7 @@ proc mover_miss {mover mean subtree_means} {
 }
 
 proc balance_move {mover miss arrival goal round {reaches {60 1e9}}} {
-  global tried busy stuck subtrees
+  global tried busy stuck subtrees round_moves
   lassign $mover inst kind pins subtree
   set input [balance_input $inst]
   set input_net [$input getNet]
@@ -221,6 +221,7 @@ proc balance_move {mover miss arrival goal round {reaches {60 1e9}}} {
   puts [format "Balance round %d: %s %s at %.1f ps against %.1f, %.1f ps outside, to %s, %.1f ps expected" \
     $round $kind [$inst getName] $arrival $goal $miss [[lindex $choice 0] getName] $choice_expected]
   lappend busy [$input_net getName] [[lindex $choice 0] getName]
+  lappend round_moves [list $mover $input_net $miss]
   $input disconnect
   $input connect [lindex $choice 0]
   return 1
@@ -245,33 +246,78 @@ set stuck [dict create]
 set best_score ""
 set balance_rounds 40
 set balance_moves 4
+set balance_fine [info exists ::env(BALANCE_FINE)]
+set round_moves {}
 for {set round 0} {$round < $balance_rounds} {incr round} {
-  estimate_parasitics -placement
-  lassign [register_mean] mean first last
-  set subtree_means [dict create]
-  foreach mover $movers {
-    lassign $mover inst kind pins
-    if {$kind in {gate group}} {
-      dict set subtree_means [$inst getName] [mean_of [arrivals_of $pins]]
+  while 1 {
+    estimate_parasitics -placement
+    lassign [register_mean] mean first last
+    set subtree_means [dict create]
+    set subtree_spreads [dict create]
+    foreach mover $movers {
+      lassign $mover inst kind pins
+      if {$kind in {gate group}} {
+        set arrivals [arrivals_of $pins]
+        dict set subtree_means [$inst getName] [mean_of $arrivals]
+        dict set subtree_spreads [$inst getName] [expr {[tcl::mathfunc::max {*}$arrivals] - [tcl::mathfunc::min {*}$arrivals]}]
+      }
     }
-  }
-  set worst [dict create]
-  set outside 0
-  set state {}
-  set sram_miss 0
-  foreach mover $movers {
-    lassign $mover inst kind pins subtree
-    lassign [mover_miss $mover $mean $subtree_means] miss arrival goal
-    lappend state [list $inst [[[balance_input $inst] getNet] getName]]
-    if {$kind eq "sram"} {
-      set sram_miss [expr {max($sram_miss, $miss)}]
+    set worst [dict create]
+    set outside 0
+    set state {}
+    set sram_miss 0
+    set top_miss 0
+    set misses [dict create]
+    foreach mover $movers {
+      lassign $mover inst kind pins subtree
+      lassign [mover_miss $mover $mean $subtree_means] miss arrival goal
+      dict set misses $inst $miss
+      lappend state [list $inst [[[balance_input $inst] getNet] getName]]
+      if {$kind eq "sram"} {
+        set sram_miss [expr {max($sram_miss, $miss)}]
+      }
+      if {$miss <= 0} continue
+      if {$kind ne "leaf"} {
+        set top_miss [expr {$top_miss + $miss}]
+      }
+      incr outside
+      if {[dict exists $stuck $inst]} continue
+      dict lappend worst $subtree [list $mover $miss $arrival $goal]
     }
-    if {$miss <= 0} continue
-    incr outside
-    if {[dict exists $stuck $inst]} continue
-    dict lappend worst $subtree [list $mover $miss $arrival $goal]
+    set score [expr {$last - $first + 2 * $sram_miss}]
+
+    # Judging the last moves
+    # With BALANCE_FINE a move stays only if its own miss fell and the
+    # others did not grow: for a leaf its subtree's spread, and for the
+    # ungated tree the summed miss of its movers or the score, since a new
+    # load on a trunk tap delays every subtree below it. Without this the grade's second
+    # netlist kept round 4 of 16 at 133.8 ps, as later rounds loaded trunk
+    # taps and moved the mean.
+    set reverted 0
+    if {$balance_fine} {
+      foreach move $round_moves {
+        lassign $move mover net moved_miss
+        lassign $mover inst kind pins subtree
+        if {$kind eq "leaf"} {
+          set keep [expr {[dict get $misses $inst] < $moved_miss && [dict get $subtree_spreads $subtree] <= [dict get $moved_spreads $subtree]}]
+        } else {
+          set keep [expr {[dict get $misses $inst] < $moved_miss && ($top_miss < $moved_top_miss || $score <= $moved_score + 0.5)}]
+        }
+        if {!$keep} {
+          set input [balance_input $inst]
+          dict lappend tried $inst [[$input getNet] getName]
+          puts [format "Balance round %d: %s %s back to %s, %.1f ps outside against %.1f before" $round $kind \
+            [$inst getName] [$net getName] [dict get $misses $inst] $moved_miss]
+          $input disconnect
+          $input connect $net
+          incr reverted
+        }
+      }
+    }
+    set round_moves {}
+    if {!$reverted} break
+    puts "Balance round $round: $reverted moves taken back"
   }
-  set score [expr {$last - $first + 2 * $sram_miss}]
   puts [format "Balance round %d: mean %.1f ps, skew %.1f ps, SRAM leads %.1f ps outside, %d movers outside" \
     $round $mean [expr {$last - $first}] $sram_miss $outside]
   if {$best_score eq "" || $score < $best_score} {
@@ -282,6 +328,9 @@ for {set round 0} {$round < $balance_rounds} {incr round} {
   if {!$outside || $round - $best_round >= 12} break
   set moved 0
   set busy {}
+  set moved_spreads $subtree_spreads
+  set moved_top_miss $top_miss
+  set moved_score $score
   foreach subtree [dict keys $worst] {
     set count [expr {$subtree eq "top" ? $balance_moves : 1}]
     foreach entry [lrange [lsort -real -decreasing -index 1 [dict get $worst $subtree]] 0 $count-1] {
@@ -325,6 +374,205 @@ for {set round 0} {$round < 10} {incr round} {
     }
   }
   if {!$moved} break
+}
+
+# STRAY REGISTERS
+# With BALANCE_FINE a register more than SPREAD from the register mean
+# moves to a leaf net of its own clock gate, or of any group buffer if it
+# is ungated, whose registers lie nearest the mean, with its driver within
+# 45 um and no more than four registers added to it. In the grade's second
+# netlist one depth register hung alone on a branch of its gate's tree, 65 ps
+# early, and single flops of groups 7, 12 and 20 set both ends of the skew.
+# Tree leaves left without registers are removed at the end. A group
+# buffer stays, since the movers above still name it.
+proc clock_domain {inst} {
+  set net [[$inst findITerm CLK] getNet]
+  while {1} {
+    set driver [driver_of $net]
+    if {$driver eq ""} {
+      return clk
+    }
+    set driver [$driver getInst]
+    if {[string match ICG* [[$driver getMaster] getName]]} {
+      return [$driver getName]
+    }
+    set net [[balance_input $driver] getNet]
+    if {$net eq "NULL"} {
+      return clk
+    }
+  }
+}
+
+if {$balance_fine} {
+  estimate_parasitics -placement
+  lassign [register_mean] mean first last
+  set band $balance_spread
+  set leaf_nets {}
+  set strays {}
+  foreach net [$block getNets] {
+    set driver [driver_of $net]
+    if {$driver eq "" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} continue
+    set registers {}
+    foreach iterm [$net getITerms] {
+      set sink [$iterm getInst]
+      if {[$iterm getIoType] eq "INPUT" && [is_register $sink] && [[$iterm getMTerm] getName] eq "CLK"} {
+        lappend registers $sink
+      }
+    }
+    if {![llength $registers]} continue
+    set arrivals [lmap sink $registers {pin_arrival [$sink getName]/CLK}]
+    lappend leaf_nets [list $net [$driver getInst] [clock_domain [lindex $registers 0]] [mean_of $arrivals]]
+    foreach sink $registers arrival $arrivals {
+      if {abs($arrival - $mean) > $band} {
+        lappend strays [list $sink $arrival $net]
+      }
+    }
+  }
+  set added [dict create]
+  set stray_moves 0
+  foreach stray [lsort -real -index 1 $strays] {
+    lassign $stray sink arrival net
+    set domain [clock_domain $sink]
+    lassign [$sink getLocation] x y
+    set choice {}
+    set choice_miss $band
+    foreach entry $leaf_nets {
+      lassign $entry leaf_net driver leaf_domain leaf_arrival
+      if {$leaf_domain ne $domain || $leaf_net eq $net} continue
+      if {[dict exists $added $leaf_net] && [dict get $added $leaf_net] >= 4} continue
+      lassign [$driver getLocation] driver_x driver_y
+      if {[ord::dbu_to_microns [expr {abs($driver_x - $x) + abs($driver_y - $y)}]] > 45} continue
+      if {abs($leaf_arrival - $mean) < $choice_miss} {
+        set choice $leaf_net
+        set choice_miss [expr {abs($leaf_arrival - $mean)}]
+        set choice_arrival $leaf_arrival
+      }
+    }
+    if {$choice eq ""} {
+      puts [format "Stray register %s at %.1f ps: no leaf net of %s within 45 um and %.0f ps of the mean" [$sink getName] $arrival $domain $band]
+      continue
+    }
+    set clock [$sink findITerm CLK]
+    $clock disconnect
+    $clock connect $choice
+    dict incr added $choice
+    incr stray_moves
+    puts [format "Stray register %s at %.1f ps to %s (%.1f ps)" [$sink getName] $arrival [$choice getName] $choice_arrival]
+  }
+  foreach entry $leaf_nets {
+    lassign $entry net driver
+    if {[llength [$net getITerms]] == 1 && [string match clkbuf_* [$driver getName]]} {
+      puts "Empty leaf [$driver getName] removed"
+      odb::dbInst_destroy $driver
+      odb::dbNet_destroy $net
+    }
+  }
+  estimate_parasitics -placement
+  lassign [register_mean] mean first last
+  puts [format "Register clock arrival after %d stray moves: mean %.1f ps, %.1f to %.1f ps, skew %.1f ps" \
+    $stray_moves $mean $first $last [expr {$last - $first}]]
+}
+
+# FINE STEP
+# A move to another tap shifts a subtree by a whole buffer, some 25 ps. With
+# BALANCE_FINE (rounds) the buffers that drive registers then change size one
+# step at a time: those within a few ps of the earliest register get smaller,
+# those within as much of the latest get larger, and SRAM buffers outside
+# their window change the same way. Only buffers that drive no other
+# buffer change, and a change stays only if its registers moved inward and
+# stayed inside the range they came from, and the round's changes together
+# did not widen the skew.
+if {$balance_fine} {
+  set fine_sizes [lmap size {BUFx4f BUFx6f BUFx8 BUFx10 BUFx12 BUFx12f BUFx16f BUFx24} {
+    [ord::get_db] findMaster ${size}_ASAP7_75t_L
+  }]
+  set fine_window 4
+  set drivers {}
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK"} continue
+    set driver [driver_of $net]
+    if {$driver eq ""} continue
+    set inst [$driver getInst]
+    if {[lsearch -exact $fine_sizes [$inst getMaster]] < 0} continue
+    set pins {}
+    set kind leaf
+    set branch 0
+    foreach iterm [$net getITerms] {
+      if {[$iterm getIoType] ne "INPUT"} continue
+      set sink [$iterm getInst]
+      if {[is_register $sink] && [[$iterm getMTerm] getName] eq "CLK"} {
+        lappend pins [$sink getName]/CLK
+      } elseif {[[$sink getMaster] isBlock]} {
+        lappend pins [$sink getName]/[[$iterm getMTerm] getName]
+        set kind sram
+      } else {
+        set branch 1
+      }
+    }
+    if {[llength $pins] && !$branch} {
+      lappend drivers [list $inst $kind $pins]
+    }
+  }
+  puts "Fine step: [llength $drivers] buffers"
+  set held [dict create]
+  for {set round 0} {$round < $::env(BALANCE_FINE)} {incr round} {
+    estimate_parasitics -placement
+    lassign [register_mean] mean first last
+    set changes {}
+    foreach driver $drivers {
+      lassign $driver inst kind pins
+      set arrivals [arrivals_of $pins]
+      set low [tcl::mathfunc::min {*}$arrivals]
+      set high [tcl::mathfunc::max {*}$arrivals]
+      if {$kind eq "sram"} {
+        set step [expr {$mean - $high < $sram_low ? 1 : ($mean - $low > $sram_high ? -1 : 0)}]
+      } elseif {$low < $first + $fine_window && $high < $last - $fine_window} {
+        set step -1
+      } elseif {$high > $last - $fine_window && $low > $first + $fine_window} {
+        set step 1
+      } else {
+        set step 0
+      }
+      if {!$step || [dict exists $held $inst,$step]} continue
+      set master [$inst getMaster]
+      set index [expr {[lsearch -exact $fine_sizes $master] + $step}]
+      if {$index < 0 || $index >= [llength $fine_sizes]} {
+        dict set held $inst,$step 1
+        continue
+      }
+      $inst swapMaster [lindex $fine_sizes $index]
+      lappend changes [list $driver $master $step $low $high]
+    }
+    if {![llength $changes]} break
+    estimate_parasitics -placement
+    lassign [register_mean] new_mean new_first new_last
+    set worse [expr {$new_last - $new_first > $last - $first + 0.1}]
+    set kept 0
+    foreach change $changes {
+      lassign $change driver master step low high
+      lassign $driver inst kind pins
+      set arrivals [arrivals_of $pins]
+      set new_low [tcl::mathfunc::min {*}$arrivals]
+      set new_high [tcl::mathfunc::max {*}$arrivals]
+      if {$worse} {
+        set keep 0
+      } elseif {$kind eq "sram"} {
+        set keep [expr {$step > 0 ? $new_mean - $new_high > $mean - $high : $new_mean - $new_low < $mean - $low}]
+      } elseif {$step < 0} {
+        set keep [expr {$new_low > $low && $new_high < $last}]
+      } else {
+        set keep [expr {$new_high < $high && $new_low > $first}]
+      }
+      if {$keep} {
+        incr kept
+      } else {
+        $inst swapMaster $master
+        dict set held $inst,$step 1
+      }
+    }
+    puts [format "Fine round %d: mean %.1f ps, skew %.1f ps, %d of %d size changes kept" \
+      $round $mean [expr {$last - $first}] $kept [llength $changes]]
+  }
 }
 
 # RESULT

@@ -40,12 +40,14 @@ FAST_SIGNOFF_DIR := build/signoff/hayange_dpp_fast
 #                       SPREAD (tree)
 #   BALANCE_SRAM_LEAD   the loop's SRAM lead target and window at SS, as
 #                       TARGET:LOW:HIGH (tree)
+#   BALANCE_FINE        rounds of the loop's fine step, which also turns on
+#                       its move judging and stray register moves (tree)
 FAST_PERIOD := 1000
 FAST_AREA_SCOPE := u_raster.setup_,u_raster.corner_,u_raster.gen_edge
 FAST_VARS := DPP_PERIOD=$(FAST_PERIOD) ABC_AREA_SCOPE=$(FAST_AREA_SCOPE) PIN_FILE=flow/pins_1_1.tcl \
   TOP_STRAP_WIDTH=2.0 SRAM_LEAD=110:95:140 PLACE_SETUP_MARGIN=60 CTS_SETUP_MARGIN=25 ROUTE_SETUP_MARGIN=10 \
   LEAF_FARTHEST=50 CLOCK_GROUP_DISTANCE=0 SLVT_USED_ONLY=1 LEAF_CENTRE=10 \
-  CLOCK_BALANCE=0:10:30 BALANCE_SRAM_LEAD=128:118:150
+  CLOCK_BALANCE=0:10:30 BALANCE_SRAM_LEAD=128:118:150 BALANCE_FINE=30
 FAST_FILES := flow/pins_1_1.tcl
 # The grade's own clock check bars: register skew at SS and least SRAM
 # clock lead at FF, both in ps, on the hold-fixed database with its SPEF.
