@@ -386,7 +386,10 @@ for {set round 0} {$round < 10} {incr round} {
 # Tree leaves left without registers are removed at the end. A group
 # buffer stays, since the movers above still name it.
 proc clock_domain {inst} {
-  set net [[$inst findITerm CLK] getNet]
+  return [net_domain [[$inst findITerm CLK] getNet]]
+}
+
+proc net_domain {net} {
   while {1} {
     set driver [driver_of $net]
     if {$driver eq ""} {
@@ -429,6 +432,7 @@ if {$balance_fine} {
     }
   }
   set added [dict create]
+  set orphans [dict create]
   set stray_moves 0
   foreach stray [lsort -real -index 1 $strays] {
     lassign $stray sink arrival net
@@ -450,6 +454,7 @@ if {$balance_fine} {
     }
     if {$choice eq ""} {
       puts [format "Stray register %s at %.1f ps: no leaf net of %s within 45 um and %.0f ps of the mean" [$sink getName] $arrival $domain $band]
+      dict lappend orphans $domain $sink
       continue
     }
     set clock [$sink findITerm CLK]
@@ -459,6 +464,89 @@ if {$balance_fine} {
     incr stray_moves
     puts [format "Stray register %s at %.1f ps to %s (%.1f ps)" [$sink getName] $arrival [$choice getName] $choice_arrival]
   }
+
+  # Strays with no leaf in reach get a buffer of their own at their centre,
+  # fed from the net of their gate that puts them nearest the mean. The four
+  # nets whose arrival, with the loop's wire model and 20 ps for the buffer,
+  # comes nearest are each timed. Strays more than 40 um from a stray buffer
+  # of their gate start another.
+  set stray_master [[ord::get_db] findMaster BUFx4f_ASAP7_75t_L]
+  set stray_index 0
+  dict for {domain sinks} $orphans {
+    if {$domain eq "clk"} continue
+    set clusters {}
+    foreach sink $sinks {
+      lassign [$sink getLocation] x y
+      set joined 0
+      for {set index 0} {$index < [llength $clusters]} {incr index} {
+        lassign [lindex $clusters $index 0] first_x first_y
+        if {[ord::dbu_to_microns [expr {abs($x - $first_x) + abs($y - $first_y)}]] <= 40} {
+          lset clusters $index 1 end+1 $sink
+          set joined 1
+          break
+        }
+      }
+      if {!$joined} {
+        lappend clusters [list [list $x $y] [list $sink]]
+      }
+    }
+    set sources {}
+    foreach net [$block getNets] {
+      set driver [driver_of $net]
+      if {$driver eq "" || [$net getSigType] ne "CLOCK"} continue
+      set master [[[$driver getInst] getMaster] getName]
+      if {![string match BUF* $master] && ![string match ICG* $master]} continue
+      if {[net_domain $net] ne $domain} continue
+      lappend sources [tap_entry $net]
+    }
+    foreach cluster $clusters {
+      set sinks [lindex $cluster 1]
+      set x 0
+      set y 0
+      foreach sink $sinks {
+        lassign [$sink getLocation] sink_x sink_y
+        incr x $sink_x
+        incr y $sink_y
+      }
+      set buffer [odb::dbInst_create $block $stray_master clock_stray_buffer_$stray_index]
+      $buffer setLocation [expr {$x / [llength $sinks]}] [expr {$y / [llength $sinks]}]
+      $buffer setPlacementStatus PLACED
+      set candidates {}
+      foreach source $sources {
+        lassign [balance_wire $source $buffer] distance wire
+        set expected [expr {[pin_arrival [lindex $source 3]] + $wire + 20}]
+        lappend candidates [list $source [expr {abs($expected - $mean) + ($distance > 60 ? 1000 : 0)}]]
+      }
+      set stray_net [odb::dbNet_create $block clock_stray_$stray_index]
+      $stray_net setSigType CLOCK
+      [$buffer findITerm Y] connect $stray_net
+      foreach sink $sinks {
+        set clock [$sink findITerm CLK]
+        $clock disconnect
+        $clock connect $stray_net
+      }
+      set pins [lmap sink $sinks {string cat [$sink getName] /CLK}]
+      set input [$buffer findITerm A]
+      set choice {}
+      set choice_miss 1e9
+      foreach candidate [lrange [lsort -real -index 1 $candidates] 0 3] {
+        set source [lindex $candidate 0]
+        $input connect [lindex $source 0]
+        estimate_parasitics -placement
+        set miss [expr {abs([mean_of [arrivals_of $pins]] - $mean)}]
+        if {$miss < $choice_miss} {
+          set choice $source
+          set choice_miss $miss
+        }
+        $input disconnect
+      }
+      $input connect [lindex $choice 0]
+      puts [format "Stray buffer %s for %d registers of %s on %s" [$buffer getName] [llength $sinks] $domain [[lindex $choice 0] getName]]
+      incr stray_index
+      incr stray_moves [llength $sinks]
+    }
+  }
+
   foreach entry $leaf_nets {
     lassign $entry net driver
     if {[llength [$net getITerms]] == 1 && [string match clkbuf_* [$driver getName]]} {
