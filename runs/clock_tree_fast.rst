@@ -320,3 +320,227 @@ Not run: ``make own-checks-fast`` and sign-off on the new tree, the GDS,
 and any trial of a finer leaf step for the bin gate. The register skew at SS
 after the hold fix, 74.6 ps, misses the 70 ps bar, and the worst path's
 slack fell from +25.3 to +16.3 ps.
+
+Third attempt: judged moves and stray registers
+===============================================
+
+The grade now synthesizes with ``ABC_AREA_SCOPE`` (``runs/synth_lever.rst``),
+and the committed loop does not hold on that netlist. Its tree stage on the
+lever netlist's ``4_scan.odb`` stopped after 16 rounds, kept round 4 at
+133.8 ps of register skew at SS and then stopped the stage on eleven SRAM
+leads under 118 ps. That log has since been overwritten by another run, so
+these figures are as we read them from it. Before the loop the tree spans
+377.7 to 541.7 ps (163.9 ps) at SS, against 145.3 ps on the old netlist.
+
+Cause
+-----
+
+Two things kept the loop from converging on the new netlist.
+
+- Moves on the ungated tree go four at a time onto the delay chain taps
+  (``delaynet_*``) that the builder leaves above the gates. Each new load
+  there delays every subtree below, so a round that fixed its four movers
+  often pushed others out, and the register mean wandered from 434.2 to
+  455.5 ps.
+- A few registers sit far from the rest and no mover reaches them. In a
+  trial of the judged loop alone (below) on the tree as the stage had it
+  before balancing, which ended at 102.3 ps, the earliest register was ``u_raster.write_final``, hung alone on a branch
+  buffer of the depth gate at 383.8 ps, then two spare flops of group 7 at
+  402.3 ps and the request gate's nine registers at 403.3 to 406.7 ps. The
+  next register came at 421.1 ps and the latest at 483.6 ps, a single spare
+  flop of group 20.
+
+Changes
+-------
+
+``BALANCE_FINE`` (rounds of the fine step, 30 in ``FAST_VARS``) turns on
+three additions in ``flow/clock_balance.tcl``. Without it the loop runs as
+before, and ``flow/cts.tcl`` is unchanged.
+
+- Each move is judged in the next round and taken back when it did not
+  help. A leaf move stays if the leaf's own miss fell and its subtree's
+  spread did not grow. A move on the ungated tree stays if its own miss
+  fell and either the summed miss of all ungated movers fell or the score
+  rose by no more than 0.5 ps. The tap it came back from counts as tried.
+- After the loop, every register more than ``SPREAD`` (30 ps) from the
+  register mean moves to a leaf net of its own gate (any group's, if
+  ungated) whose registers lie within 30 ps of the mean and whose driver
+  is within 45 µm. Registers with no such leaf get a ``BUFx4f`` of their
+  own at their centre. Its input takes each of the four nets of the same
+  gate that the wire model puts nearest the mean, and keeps the one that
+  times nearest. Tree leaves left without registers are removed.
+- A fine step then resizes leaf and SRAM buffers one size at a time
+  (``BUFx4f`` to ``BUFx24``), slower for leaves within 4 ps of the earliest
+  register and faster for those within 4 ps of the latest. A change stays
+  only if its registers moved inward and the round did not widen the skew.
+
+The SRAM window stays at ``128:118:150``. A narrower window was not tried.
+
+Hold delay cells
+----------------
+
+The stage log's ``RSZ-0032`` line does not count the delay cells that hold
+repair leaves in the database. We counted ``HB*`` instances in each
+database instead.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Database
+     - ``HB*`` cells
+     - ``RSZ-0032`` in the stage log
+   * - Run 19, ``4_scan.odb``
+     - 49
+     -
+   * - Run 19, ``5_cts.odb`` (before the loop)
+     - 1,687
+     - 102
+   * - Old netlist, balanced ``5_cts.odb``
+     - 1,969
+     - 1,335
+   * - Lever netlist, ``4_scan.odb``
+     - 46
+     -
+   * - Lever netlist, this attempt's first ``5_cts.odb``
+     - 1,643
+     - 34
+   * - Lever netlist, this attempt's second ``5_cts.odb``
+     - 1,630
+     - 35
+
+So the loop on the old netlist added about 280 delay cells to the 1,640
+that the tree stage had always inserted, not 1,230. We counted the cells
+of each tree by the pin that the last cell of a chain drives, and the cells
+on scan inputs by the subtree where their chain starts:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Endpoint
+     - Old netlist, balanced
+     - Lever netlist, first tree
+     - Lever netlist, second tree
+   * - Scan inputs (cells)
+     - 1,219 (1,301)
+     - 915 (949)
+     - 913 (943)
+   * - of which from another gate or group
+     - 976 cells
+     - 606 cells
+     - 603 cells
+   * - of which within one gate or group
+     - 317 cells
+     - 337 cells
+     - 334 cells
+   * - Register D pins
+     - 198
+     - 175
+     - 175
+   * - Cells that feed logic, not a register pin
+     - 813
+     - 686
+     - 681
+
+Most scan cells sit on hops between subtrees, where the common path ends
+near the root and the 5% derates of the func SDC apply to the rest. The
+largest groups are the bin gate within itself (93 and 106 cells) and the
+rank's stage 5 into its second stage (69 cells on the old tree). D pins are
+mostly the word gate's registers behind the tiler ports (171 and 172
+cells), which do not depend on the tree. The lever netlist's first tree
+has 352 fewer cells on scan inputs than the old balanced tree, most of them
+on hops between subtrees (976 to 606), but the netlists differ, so we do not
+credit the judged moves alone. The scan order is fixed before the tree is
+built, so the tree cannot remove the hops between subtrees, only shorten
+the part of the clock path that they do not share.
+
+Result
+------
+
+All figures are the stage's own estimate (placement parasitics), from the
+stage log and ``5_cts_summary.rpt`` and ``5_cts_clock.rpt`` of each run.
+The first tree is commit ``a3b7ec6`` (judged moves, strays to existing
+leaves, fine step). The second adds the stray buffers.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Committed loop
+     - First tree
+     - Second tree
+   * - Register skew at SS
+     - 133.8 ps (kept round)
+     - 99.2 ps
+     - 57.2 ps
+   * - Register skew at FF
+     - not measured
+     - 69.8 ps
+     - 47.9 ps
+   * - Insertion delay at SS (mean)
+     - 377.7 to 511.5 ps (434.5)
+     - 375.4 to 474.6 ps (448.8)
+     - 420.3 to 477.5 ps (448.6)
+   * - Least SRAM lead at SS
+     - under 118 ps, 11 buffers
+     - 118.6 ps
+     - 118.4 ps
+   * - Least SRAM lead at FF
+     - not measured
+     - 65.0 ps
+     - 64.7 ps
+   * - Farthest register from its buffer
+     - 38.0 µm before the loop
+     - 40.3 µm
+     - 40.3 µm
+   * - Setup at SS after the stage's repair (total)
+     - stage stopped
+     - +0.2 ps (0)
+     - +0.4 ps (0)
+   * - Hold at SS, FF after the stage's repair
+     - stage stopped
+     - +16.3, +14.8 ps
+     - +16.9, +14.8 ps
+   * - ``HB*`` cells (46 in ``4_scan.odb``)
+     - stage stopped
+     - 1,643
+     - 1,630
+   * - Cells, cell area
+     - stage stopped
+     - 46,879, 5,974.9 µm²
+     - 46,867, 5,973.6 µm²
+
+In both trees the loop stopped after 32 rounds with 31 movers outside their
+windows and kept round 29 (109.7 ps). The first tree's stray step moved
+three spare flops onto other groups' leaves and left ``write_final`` at
+375.4 ps and the request gate at 403.6 to 406.9 ps. In the second tree
+these ten registers hang on ``clock_stray_buffer_0`` (on
+``clknet_leaf_2_u_raster.depth_clk``) and ``clock_stray_buffer_1`` (on
+``clknet_1_0__leaf_u_rank.request_clk``), which took the skew from 99.2
+to 57.3 ps before repair::
+
+   Register clock arrival after 13 stray moves: mean 448.6 ps, 420.3 to 477.6 ps, skew 57.3 ps
+
+The farthest register was measured with ``flow/leaf_farthest.tcl`` on each
+``5_cts.odb``, since the stray moves come after the stage's own check.
+
+What failed or was not checked
+------------------------------
+
+- Neither tree went through route and hold fix, so the own clock check
+  with SPEF and the bars was not run. On the old netlist route and fix
+  added 3.9 ps of skew at SS, which would leave the second tree near
+  61 ps against the 70 ps bar, but we have not measured it.
+- ``make own-checks-fast``, sign-off and the GDS were not run, and we did
+  not look at the worst setup path of either tree.
+- The fine step did almost nothing. The builder hangs dummy-load inverters
+  on 273 of the leaf nets, which the step takes for branches, so it saw
+  137 buffers and kept one size change in the first tree and none in the
+  second. The change that would let it see them was not run.
+- The judged loop still ends with 31 movers outside their windows, and the
+  second tree's skew rests on ten registers that the stray step moved
+  after it. The gate means were not brought inside 10 ps.
+- A narrower SRAM window was not tried. Both trees keep every SRAM lead at
+  SS between 118.4 and 140.4 ps, with setup at SS at or above 0.
+- The released level's ``make FLOW_DIR=build/flow cts`` from run 19's
+  ``4_scan.odb`` gave the sha256 of run 19's ``5_cts.odb``,
+  ``793c3a59...a941cb132``. ``flow/cts.tcl`` is unchanged.
