@@ -544,3 +544,5 @@ What failed or was not checked
 - The released level's ``make FLOW_DIR=build/flow cts`` from run 19's
   ``4_scan.odb`` gave the sha256 of run 19's ``5_cts.odb``,
   ``793c3a59...a941cb132``. ``flow/cts.tcl`` is unchanged.
+- Two comments in ``flow/clock_balance.tcl`` were reworded after the second
+  tree's run, with no command changed.
