@@ -570,3 +570,61 @@ worst static drop is 2.78% on VSS (19.5 mV at score bank 0) and 1.83% on
 VDD in run 17, against 3%; the 1.1 grid gave 2.46% at 850 MHz. The peak is
 where 1.1's was, at the west score banks; with the limit met there, no
 M7 stripe or strap was added beyond the wider M8 and M9 straps.
+
+Area recovery and clock tree (release 1.3)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.2's grade took 6,910.9 µm² of standard cells and 129.0 ps of
+register skew at SS. Release 1.3 keeps its function, period, outline, pins
+and strap centres and brings the cell area to 6,200 µm² or less at no more
+than 119.3 mW, the skew to 70 ps or less at SS, the least SRAM clock lead
+at FF to 55 ps or more, the farthest register to 50 µm or less from its
+leaf buffer, and the clock tree paths of the timing model to within 20 ps
+of release 1.2's. The records are ``runs/fast_recovery.rst``,
+``runs/synth_lever.rst``, ``runs/clock_tree_fast.rst`` and
+``runs/area_repair.rst``.
+
+Of the 6,910.9 µm², 6,183 µm² are logic and flops from synthesis, and the
+tree stage adds 334 µm² of clock buffers and hold delay cells. The area
+script had added 1,345 µm² to the speed netlist, so synthesis is the lever.
+
+- Synthesis. The area script now maps only the input cones of the
+  raster's edge setup, corner and edge registers (``ABC_AREA_SCOPE``,
+  8,342 of 49,330 gates), and the speed script maps the rest. Whole units
+  under the area script gave no saving (6,176 to 6,312 µm²). The netlist
+  takes 5,268.8 µm² against 6,144.8 µm², and the placed grade is at
+  +38.5 ps with ideal clocks against the +30 ps of review row G3 (run 20).
+  How the speed script maps the rest depends on the scope in ways we cannot
+  predict, so the wire-free classes are read again on every new netlist.
+- Repair for area. ``repair_timing -recover_power`` after the tree and
+  after routing gave back 20 to 24 µm², which the slew repair then took
+  back, and after routing the step lost the 10 ps setup margin. Removing
+  repair buffers and our own SLVT-to-LVT swap did worse. The grade does not
+  use it (``AREA_RECOVERY`` unset). RVT is no lever (review row P6), and
+  leakage is under 0.1 mW of the cells' 9.6 mW at the typical corner.
+- RTL stages. No path class needs one, so review rows G1 and G2 are met by
+  the released pipeline.
+
+The tree is balanced in one loop after the SRAM buffers hang on it
+(``flow/clock_balance.tcl``, ``CLOCK_BALANCE``, ``BALANCE_SRAM_LEAD``,
+``BALANCE_FINE``). Every round measures every clock gate's subtree, every
+group buffer's registers (spare-only groups too), every leaf and every SRAM
+lead against the current register mean, moves the worst to other taps, and
+takes a move back in the next round when it did not help. The windows are
+10 ps either side of the mean for gates and groups and 30 ps inside a
+subtree. After the loop, registers more than 30 ps from the mean move to a
+leaf of their own gate near the mean, or get a buffer of their own, and
+the tree is kept as it was in the round of least skew. The SRAM leads are
+held at 118 to 150 ps at SS, which gives at least 55 ps at FF after routing
+(run 19 lost 6.8 ps at FF from the tree estimate to the final tree). The
+tree stage then checks every register against 50 µm from its leaf buffer
+(``LEAF_FARTHEST``) instead of the group centre.
+
+The first loop, on release 1.2's netlist, gave 74.6 ps on the final tree.
+On the new netlist it did not converge, because four moves a round onto
+the builder's delay taps pulled the register mean about and a few lone
+registers that no mover reached set the skew. Judging each move and
+rehanging the lone registers gave 57.3 ps at SS on the stage's estimate
+with the least FF lead at 64.7 ps. Padding every early leaf up to the
+latest with buffers was tried as well and dropped: 666 buffers (about
+194 µm²) left 121 ps on the estimate.

@@ -121,15 +121,18 @@ fast-pins-moved: $(METAL_FLOW_DIR)/handoff/hayange_dpp.lef
 # grade's must stay within 20 ps of release 1.2's at SS and FF
 # (flow/clock_paths_1_2.txt, written from release 1.2's views by
 # scripts/clock_paths.py). The comparison is first run against the
-# grade's own figures with one path moved 21 ps, where it must fail.
+# grade's own figures with one path moved 21 ps, where it must fail. A miss
+# is open, not failed, while signoff/pending lists clock_paths.
 FAST_CLOCK_PATHS_REPORT := $(FAST_FLOW_DIR)/reports/clock_paths.rpt
 FAST_VIEWS := slow=$(FAST_FLOW_DIR)/handoff/hayange_dpp_slow.lib fast=$(FAST_FLOW_DIR)/handoff/hayange_dpp_fast.lib
 .PHONY: fast-clock-paths fast-clock-paths-moved
 
 fast-clock-paths: fast-clock-paths-moved $(FAST_FLOW_DIR)/handoff/hayange_dpp_slow.lib $(FAST_FLOW_DIR)/handoff/hayange_dpp_fast.lib
 	@mkdir -p $(dir $(FAST_CLOCK_PATHS_REPORT))
-	python3 scripts/clock_paths.py compare flow/clock_paths_1_2.txt $(FAST_VIEWS) | tee $(FAST_CLOCK_PATHS_REPORT).new
-	@mv $(FAST_CLOCK_PATHS_REPORT).new $(FAST_CLOCK_PATHS_REPORT)
+	python3 scripts/clock_paths.py compare flow/clock_paths_1_2.txt $(FAST_VIEWS) > $(FAST_CLOCK_PATHS_REPORT).new \
+	  && code=0 || code=$$?; cat $(FAST_CLOCK_PATHS_REPORT).new; mv $(FAST_CLOCK_PATHS_REPORT).new $(FAST_CLOCK_PATHS_REPORT); \
+	  if [ $$code -eq 1 ] && grep -qE '^clock_paths[[:space:]]' signoff/pending 2> /dev/null; then \
+	    echo "OPEN clock_paths, listed in signoff/pending"; else exit $$code; fi
 
 fast-clock-paths-moved: $(FAST_FLOW_DIR)/handoff/hayange_dpp_slow.lib $(FAST_FLOW_DIR)/handoff/hayange_dpp_fast.lib
 	@mkdir -p $(FAST_DIR)

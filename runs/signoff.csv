@@ -37,19 +37,19 @@ hayange_dpp_fast,bench_build_rate_pct,100
 hayange_dpp_fast,bench_raster_cycles_per_bin,4
 hayange_dpp_fast,bench_test_rate_pct,100
 hayange_dpp_fast,bench_verdict_latency_cycles,5
-hayange_dpp_fast,cell_area_um2,6910.91
+hayange_dpp_fast,cell_area_um2,6011.16
 hayange_dpp_fast,core_area_um2,44546.6
 hayange_dpp_fast,die_area_um2,46441.5
 hayange_dpp_fast,excepted_endpoints,4
 hayange_dpp_fast,exceptions,5
-hayange_dpp_fast,hold_slack_ns,0.006243
+hayange_dpp_fast,hold_slack_ns,0.007216
 hayange_dpp_fast,max_delays_ns,0.5
 hayange_dpp_fast,period_ns,1
-hayange_dpp_fast,power_mw,119.262
-hayange_dpp_fast,setup_slack_ns,0.025313
-hayange_dpp_fast,synth_cells,57877
-hayange_dpp_fast,timed_endpoints,22763
-hayange_dpp_fast,wire_length_um,332869
+hayange_dpp_fast,power_mw,119.036
+hayange_dpp_fast,setup_slack_ns,0.011822
+hayange_dpp_fast,synth_cells,47569
+hayange_dpp_fast,timed_endpoints,22754
+hayange_dpp_fast,wire_length_um,301191
 hayange_dpp_metal_eco,bench_build_rate_pct,100
 hayange_dpp_metal_eco,bench_raster_cycles_per_bin,4
 hayange_dpp_metal_eco,bench_test_rate_pct,100
