@@ -295,7 +295,37 @@ G4           Pass. ``make release`` (``make signoff`` with the release
              released sign-off runs went side by side with nothing else,
              the grade's after them beside the own checks; the machine's
              used memory peaked at 34.6 GB of 47 GB.
+P1           Pass. The lever netlist's wire-free classes stand beside run
+             15's in ``runs/synth_lever.rst`` (raster +95.5, scorer +104.5,
+             tester +129.6 ps), its placement is at +38.5 ps at SS with
+             ideal clocks (run 20), and the grade signs off at +11.8 ps
+             (run 26).
+P2           Pass. Sign-off's power split is recorded for run 17 and run 26
+             (``runs/fast_recovery.rst``), and the grade's sign-off run
+             passes ``power_mw`` at 119.04 mW and ``cell_area_um2`` at
+             6,011.2 µm² as goals (run 26). The lever's placement was
+             compared by ``scripts/placed_power.tcl`` (run 20), since
+             sign-off cannot judge a placed database. IR was read at
+             sign-off only (2.78% on VSS, run 26), not after placement.
+P3           Pass. Register skew at SS on the final tree is 61.3 ps with
+             the 46 spare flops counted (``make own-checks-fast``, run 26).
+P4           Pass. ``runs/clock_tree_fast.rst`` gives groups, gates and
+             leads before and after the loop, and the least SRAM clock lead
+             at FF after the hold fix is 63.3 ps (run 26).
+P5           Pass. ``make fast-leaf-far`` passes on run 26's tree (40.3 µm)
+             and stops on a register moved 100 µm; the same test fails on
+             run 19's tree (50.7 µm).
+P6           Pass. No RVT lever was tried. SLVT back to LVT was tried and
+             dropped (``runs/area_repair.rst``), and the cells' leakage is
+             0.09 mW at the typical corner (run 26).
+P7           Open. ``make fast-clock-paths`` failed first on a path moved
+             21 ps, as it must, and then on run 26's views: the minimum
+             paths are within 4.1 ps of release 1.2's, the maximum paths
+             54.4 ps (SS) and 28.6 ps (FF) under them, because the latest
+             registers came 64 ps earlier. Listed in ``signoff/pending``
+             as a conflict with the skew target.
 ============ ================================================================
 
 Every serious row of releases 1.0 to 1.2 (R1 to R5, R9, R10, G1 to G4)
-has its run passing.
+has its run passing, and so do release 1.3's serious rows (P1 to P4). The
+release run of G4 has not been repeated on release 1.3's flow.

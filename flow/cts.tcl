@@ -707,6 +707,13 @@ global_connect
 check_supplies
 check_macros
 
+# FARTHEST REGISTER AGAIN
+# The balancing loop rehangs registers and adds leaves, so the grade checks
+# every register against LEAF_FARTHEST once more on the final tree.
+if {[info exists ::env(LEAF_FARTHEST)]} {
+  source flow/leaf_farthest.tcl
+}
+
 estimate_parasitics -placement
 report_stage 5_cts
 

@@ -74,6 +74,29 @@ The early side closed, but the gates that no tap brought below the target
 kept their late leaves, and 666 buffers (about 194 µm² of ``BUFx2``) would
 have used a third of the area that synthesis gave back. We dropped it.
 
+Run 25: the released levels with this release's scripts
+-------------------------------------------------------
+
+The release changes scripts that the released levels share with the grade
+(``flow/synth.tcl``, ``flow/cts.tcl``, ``flow/fix.tcl`` and a comment in
+the func SDC), each new step behind a grade variable. ``make gds fix eco
+metal`` ran at commit 830bc13 in this release's build folder, whose stamps
+the changed scripts had made stale, so every released stage ran again from
+synthesis (63 min 31 s, 8 threads a stage, beside the grade's stages). Up
+to 411dff0 the later commits change only ``flow/clock_balance.tcl``, which
+the released levels do not read. The databases are run 19's byte for byte
+(SHA-256, first 16 digits):
+
+.. code-block:: text
+
+   3c309fb43bc879cb  build/flow/1_synth.v          e7531776d9625d0b  build/flow/7_fix.odb
+   793c3a594818d955  build/flow/5_cts.odb          2cd6011f7450c666  build/eco/flow/8_eco.odb
+   ebdc597e73515860  build/flow/6_route.odb        f4b7a53281cd8045  build/metal_eco/flow/9_metal.odb
+
+So the released levels need no new sign-off. The later check added at the
+end of the tree stage (``LEAF_FARTHEST`` again on the final tree) is read
+only with the grade's variable set.
+
 Run 26: the grade with both levers
 ----------------------------------
 

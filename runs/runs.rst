@@ -62,6 +62,15 @@ Run RTL          Stage      WNS (ps)   TNS (ps)   Hold (ps)  Overflow DRC   Area
     NO_CULL      metal ECO  +12.4      0          +5.2 FF    0        0     23,379     ``signoff_run18``
     fast, area   hold fix   +25.3      0          +6.2 FF    0        0     24,888     ``signoff_run18``
 20  fast, scope  placement  +38.5      n/a        n/a        n/a      n/a   n/a        ``synth_lever``
+21  fast, speed  placement  +28.5      n/a        n/a        n/a      n/a   n/a        ``fast_grade``
+22  fast, area   hold fix   +16.3      0          +7.1 FF    0        n/a   24,894     ``clock_tree_fast``
+23  fast, scope  tree       n/a        n/a        n/a        n/a      n/a   n/a        ``clock_tree_fast``
+24  fast, scope  tree       n/a        n/a        n/a        n/a      n/a   n/a        ``fast_recovery``
+25  44bca3e      hold fix   +12.3      0          +5.3 FF    0        n/a   23,375     ``fast_recovery``
+    spares
+    ECO          ECO        +12.4      0          +5.5 FF    0        n/a   23,379     ``fast_recovery``
+    NO_CULL      metal ECO  +12.4      0          +5.2 FF    0        n/a   23,379     ``fast_recovery``
+26  fast, scope  hold fix   +11.8      0          +7.2 FF    0        0     23,989     ``fast_recovery``
 === ============ ========== ========== ========== ========== ======== ===== ========== ========================
 
 Runs 1 and 2 were made on working copies of the raster between the first
@@ -98,6 +107,19 @@ is at its end.
 Run 20 is the grade with the area script on the raster's edge setup and
 corner cones only (``ABC_AREA_SCOPE``), taken to placement by
 ``make fast-classes``. Its record is ``synth_lever.rst``.
+
+Runs 21 to 26 belong to release 1.3 (``fast_recovery.rst``). Run 21 rebuilt
+the lever placements 14a and 14b from an empty folder (the row is 14b's;
+14a gave -0.3 ps on the raster). Run 22 is the first balancing loop on
+release 1.2's netlist, taken through the hold fix (flow figures with the
+extracted parasitics; register skew 74.6 ps at SS). Run 23 is the tree
+stage on the lever netlist, which stopped: the first loop on eleven SRAM
+leads under the window, release 1.2's group balance on groups after the
+mean. Run 24 is the padding trial on that tree, dropped. Run 25 is the
+released levels rebuilt with this release's scripts, byte for byte run 19,
+so its rows repeat run 19's figures without a new sign-off. Run 26 is the
+grade with the scoped synthesis and the judged loop, signed off; its area
+is sign-off's cell area plus the macros.
 
 Runs 18 and 19 are ``make release`` of the four levels (commit 1d38f96)
 on fresh clones, each with an empty build folder; their databases are

@@ -18,6 +18,54 @@ discard ones are `runs/hayange_dpp_routed.png` and
 north row, the depth macros in the south row, the logic band between them,
 and the 15 M7 bus stripes kept free.
 
+## Release 1.3, in progress (run 26): the grade's area and clock tree
+
+Release 1.2 stays the released version. Release 1.3 recovers the 1 GHz
+grade's area and balances its clock tree at the same function, period,
+outline, pins and strap centres (`doc/plan.rst`, section "Area recovery
+and clock tree"). Synthesis maps only the raster's edge setup, corner and
+edge cones with the platform's area script and the rest with the speed
+script (`ABC_AREA_SCOPE`, `runs/synth_lever.rst`). The tree stage balances
+every clock gate, group and leaf and the SRAM leads in one loop after the
+SRAM buffers are hung (`flow/clock_balance.tcl`,
+`runs/clock_tree_fast.rst`) and checks every register against 50 µm from
+its leaf buffer. Repair for area after the tree and after routing gave
+back almost nothing and is not used (`runs/area_repair.rst`). Run 26 is
+the flow of commit 411dff0 (`make fast`, then the grade's sign-off run with
+`--record` and with `--release`, the own checks, `make handoff-fast
+fast-pins fast-clock-paths fast-leaf-far`), recorded in
+`runs/fast_recovery.rst`.
+
+| Figure | Target | Release 1.2 grade (run 17, commit 1d38f96) | Release 1.3 grade (run 26, commit 411dff0) |
+|---|---|---|---|
+| Grade's sign-off run | SIGNOFF PASS | PASS, 28 checks (`--record`), 29 (`--release`) | PASS, 28 checks (`--record`) |
+| Sign-off's `cell_area_um2` | at most 6,200 µm² | 6,910.9 µm² | 6,011.2 µm² |
+| Sign-off's `power_mw` at the workload | at most 119.3 mW | 119.26 mW | 119.04 mW |
+| Power split: clock, sequential, combinational, macro | reported | 2.57, 2.17, 4.84, 109.68 mW | 2.57, 2.17, 4.61, 109.68 mW |
+| Power split: internal, switching, leakage (all instances) | reported | 69.52, 4.61, 2.66 mW | 69.62, 4.27, 2.67 mW |
+| Register skew at SS (FF), own check, spares counted | at most 70 ps | 129.0 ps (80.8 ps) | 61.3 ps (40.7 ps) |
+| Least SRAM clock lead at FF, own check | at least 55 ps | 50.5 ps | 63.3 ps |
+| Farthest register from its leaf buffer | at most 50 µm | 50.7 µm (tree estimate) | 40.3 µm, `make fast-leaf-far` passes |
+| Clock tree paths of the views, SS and FF | within 20 ps of 1.2's | reference | min within 4.1 ps; max 54.4 ps (SS) and 28.6 ps (FF) under, open in `signoff/pending` |
+| Setup at SS, func (shift) | at least 0 at 1000 ps | +25.3 ps (+53.5 ps) | +11.8 ps (+54.4 ps) |
+| Hold at SS, TT, FF | at least 0 | +12.9, +12.6, +6.2 ps | +8.2, +9.8, +7.2 ps |
+| Static IR drop, worst rail | at most 3% | 2.78% (VSS, 19.5 mV) | 2.78% (VSS, 19.4 mV) |
+| DRC, LVS, equivalence, gate-level bench | pass | pass | pass |
+| Cells synthesized, placed | | 57,877, 58,842 | 47,569, 47,494 |
+| SLVT share (own check) | at most 32% | 1.5% (873 cells) | 3.0% (1,437 cells) |
+| Own checks, `make handoff-fast`, `make fast-pins` | pass | pass | pass |
+| `make release` of the four levels from a clean checkout | SIGNOFF PASS at all four | run 19 | not yet run |
+
+The clock tree path target conflicts with the skew target as written: the
+skew fell because the latest registers came 64 ps earlier at SS, with the
+earliest register and the mean clock arrival within 4 ps of release 1.2's,
+and the timing model's maximum path follows the latest registers
+(`runs/fast_recovery.rst`). The three released levels' databases, rebuilt
+with the shared scripts of this release (run 25), are run 19's byte for
+byte (`runs/fast_recovery.rst`). Release 1.2's grade is built from its own
+commit: `git worktree add ../hayange-1.2 1d38f96`, then `make fast` (or
+`make release` for all four levels) in that checkout.
+
 ## Release 1.2 (runs 17 and 19): the 1 GHz grade `hayange_dpp_fast`
 
 Release 1.2 is the flow of commit 1d38f96, which run 19 built from a
