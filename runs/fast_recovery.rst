@@ -115,6 +115,8 @@ sign-off run with ``--release``.
    6_route slow setup worst 9.7 ps; routing violations 0
    7_fix   slow setup worst 11.8 ps, hold 8.2 ps; fast hold 7.2 ps; cells 47058, cell area 5992.1 um2
    SIGNOFF PASS hayange_dpp_fast: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+   (--release)  PASS  lock  3 of 3 items passed;  PASS  goals  8 of 8 items passed;  PASS  record  19 of 19 items passed
+   (--release)  SIGNOFF PASS hayange_dpp_fast: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
    clock_tree: slow corner: 3787 registers, insertion delay 358.2 to 419.5 ps, mean 396.7 ps (early 343.3 ps), skew 61.3 ps
    clock_tree: fast corner: 3787 registers, insertion delay 209.4 to 250.2 ps, mean 228.5 ps (early 198.5 ps), skew 40.7 ps
    clock_tree: fast corner: least SRAM clock lead 63.3 ps

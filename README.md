@@ -38,7 +38,7 @@ fast-pins fast-clock-paths fast-leaf-far`), recorded in
 
 | Figure | Target | Release 1.2 grade (run 17, commit 1d38f96) | Release 1.3 grade (run 26, commit 411dff0) |
 |---|---|---|---|
-| Grade's sign-off run | SIGNOFF PASS | PASS, 28 checks (`--record`), 29 (`--release`) | PASS, 28 checks (`--record`) |
+| Grade's sign-off run | SIGNOFF PASS | PASS, 28 checks (`--record`), 29 (`--release`) | PASS, 28 checks (`--record`), 29 (`--release`, goals 8 of 8, `record` 19 of 19) |
 | Sign-off's `cell_area_um2` | at most 6,200 µm² | 6,910.9 µm² | 6,011.2 µm² |
 | Sign-off's `power_mw` at the workload | at most 119.3 mW | 119.26 mW | 119.04 mW |
 | Power split: clock, sequential, combinational, macro | reported | 2.57, 2.17, 4.84, 109.68 mW | 2.57, 2.17, 4.61, 109.68 mW |
@@ -252,28 +252,55 @@ Closed:
 - `make ci` prints its count of the targets that ran and failed (it had
   been a fixed line in `.ci/run`); the grade's synthesis and early
   sign-off run are in it.
+- Release 1.3's grade (run 26, `runs/fast_recovery.rst`): SIGNOFF PASS
+  with `--record` (28 checks) and with `--release` (29 checks, goals 8 of
+  8, `record` 19 of 19), cell area 6,011.2 µm² and 119.04 mW as sign-off
+  goals, register skew 61.3 ps at SS, least SRAM clock lead 63.3 ps at FF,
+  the farthest register 40.3 µm from its leaf buffer, checked by the tree
+  stage and by `make fast-leaf-far`; own checks, `make handoff-fast` and
+  `make fast-pins` pass. Review rows P1 to P6 pass.
+- The lever placements `make fast-lever-base` and `fast-lever-slvt` were
+  rebuilt from an empty folder and gave runs 14a and 14b's class tables
+  (run 21, `runs/fast_grade.rst`).
+- The route stage's negative global-route slack on `rst_n` is explained:
+  the bound counts the reference register's clock latency, which the
+  router's estimate makes about 50 ps later than extraction
+  (`runs/findings.rst`, `doc/plan.rst`). The flow stays as it is.
 
 Open:
 - No uninterrupted run was made on release 1.1's own commit (7b71392):
   run 13a stopped once at the metal stage on the make-rule fault that
   7b71392 fixes, and run 13b was stopped at the hold fix. Run 19 rebuilt
   1.1's three databases byte for byte at 1d38f96 in one run.
-- The grade's lever placements (`make fast-lever-base`, `fast-lever-slvt`)
-  were run under earlier names and renamed with their stamps' paths
-  rewritten; no run from an empty folder has rebuilt them in place.
-- The grade's register skew at SS is 129 ps (1.1: 82 ps), between the
-  gated subtrees of the raster's bin gate and the control's packet gate,
-  which the tree builder balances and the grade leaves; only the ungated
-  groups and the gates over port registers are moved. Its least SRAM clock
-  lead at FF is 50.5 ps against the 50 ps it must keep (runs 16, 17 and
-  19).
-- The grade costs area and power: the area script gives 57,877 cells
-  (41,945 at 1.1's level) and 119.3 mW at the workload (100.9 mW for 1.1
-  at 850 MHz), 109.7 mW of it in the macros at the scaled figures.
-- The grade's leaf check allows 60 µm (`LEAF_LIMIT`), set before the leaf
-  buffers were moved onto their registers' centre; after the move the
-  farthest centre is 12 µm from its buffer in run 16, but the limit was not
-  set back to 50 µm and run again.
+- Release 1.3 is not released: `make release` of the four levels from a
+  clean checkout beside the project's checkout (review row G4 on this
+  flow) has not been run. Run 26 built the grade in this release's build
+  folder, and run 25 rebuilt the released levels there byte for byte.
+- The grade's clock tree paths in its views (review row P7): the maximum
+  paths are 54.4 ps (SS) and 28.6 ps (FF) under release 1.2's, against
+  20 ps, while the minimum paths and the mean clock arrival are within
+  4.1 ps. The latest registers came earlier to cut the skew, so this target
+  and the skew target conflict as written. Open in `signoff/pending`.
+- The grade's setup slack at SS fell from +25.3 to +11.8 ps: the balanced
+  tree no longer holds the `bin_step` group ahead of the mean, and that
+  group launches the worst path (`runs/paths_fast_run26.rst`). Its power is
+  0.22 mW under the 119.3 mW bound.
+- The balancing loop does not reach its windows (31 movers outside when it
+  stops). The tree rests on the round of least skew and on moving 13 lone
+  registers after the loop, and the loop that served release 1.2's
+  netlist did not converge on the new one, so a new netlist may need the
+  loop again. Its buffer-resizing step keeps almost nothing, since the
+  builder's dummy loads hide most leaves from it.
+- How the speed script maps the rest of the netlist depends on the area
+  script's scope in ways that we could not explain
+  (`runs/synth_lever.rst`), so the wire-free classes are read again on
+  every new netlist.
+- `AREA_RECOVERY` stays in the flow unused: the recovery gave back about
+  20 µm² and the stage stops when it is set, on the slew violations it
+  leaves (`runs/area_repair.rst`).
+- About 600 of the grade's hold delay cells sit on scan hops between clock
+  gates, which the stitching fixes before the tree is built
+  (`runs/clock_tree_fast.rst`).
 - Placement names each spare tie net after its tie cell, which a Verilog
   netlist cannot hold. The hold fix stage renames them (`spare_N_low`)
   rather than placing again.
@@ -330,7 +357,8 @@ RTL, the four-state reset run in Icarus, the flow through placement (with
 the spares) and its floorplan check, and the early sign-off runs of the
 other three levels on their synthesized netlists, the 1 GHz grade's among
 them. The four syntheses (frozen, discard ECO, NO_CULL and the grade's, at
-1000 ps with the area script) run beside the benches. The grade has no RTL
+1000 ps with the area script on the raster's edge setup cones) run beside
+the benches. The grade has no RTL
 of its own (its RTL is the NO_CULL level's), so its bench and mutants are
 not run again; `make ci` adds them (`fast-bench`, `fast-mutants`) as soon
 as `fast/` holds a patch. Its last line counts the targets that ran and
@@ -356,7 +384,8 @@ running; then `signoff run` on `signoff/hayange_dpp_fast.toml` alone, with
 `scripts/signoff_checks.sh` on the four databases beside it. So at most
 three sign-off runs go at once and none beside routing or a hold fix.
 `make release` is `make signoff SIGNOFF_FLAGS=--release` followed by
-`make handoff fast-pins`. From an empty build folder `make release` took
+`make handoff fast-pins fast-clock-paths fast-leaf-far` (until commit
+1d38f96, `make handoff fast-pins`). From an empty build folder `make release` took
 2 hours 36 minutes on this machine in run 19 (15 cores, 47 GB; stage times and the
 memory it used in `runs/signoff_run18.rst`). A plain `make signoff`
 reports one check more per level than a run with `SIGNOFF_FLAGS=--record`,
@@ -372,7 +401,13 @@ when `signoff/pending` lists it under its name, and fails the target
 otherwise. `make handoff` writes the views of the four databases and
 checks them; `make fast-pins` compares the grade's abstract with 1.1's
 (`scripts/compare_lef_pins.py`, first seen failing on 1.1's abstract with
-the clock pin moved one track, `make fast-pins-moved`).
+the clock pin moved one track, `make fast-pins-moved`). `make
+fast-clock-paths` compares the clock tree paths of the grade's views with
+release 1.2's (`flow/clock_paths_1_2.txt`) after failing on its own
+figures with one path moved 21 ps, and reports its miss open while
+`signoff/pending` lists `clock_paths`. `make fast-leaf-far` runs the tree
+stage's farthest-register check on the grade's tree as built and with one
+register moved 100 µm away, where it must stop.
 
 The lock check of an older release commit fails: `signoff run` compares
 the project with the lock of today, and the limits files locked after that
@@ -387,7 +422,8 @@ Single stages are `make synth`, `floorplan`, `pdn`, `place`, `scan`, `cts`,
 `route`, `fix`, `gds`, `eco`, `metal`, `fast`, `handoff`, and the checks
 `check-floorplan`, `bench`, `mutants`, `reset-x`, `early`, `early-eco`,
 `early-metal`, `early-fast`, `metal-bench`, `metal-case-discard`,
-`fast-bench`, `fast-pins`, `own-checks` and `own-checks-fast`; the grade's
+`fast-bench`, `fast-pins`, `fast-clock-paths`, `fast-leaf-far`,
+`own-checks` and `own-checks-fast`; the grade's
 levers are `make fast-lever-base` and `fast-lever-slvt`
 (`runs/fast_grade.rst`). Each
 stage runs at 8 threads and is redone only when the content of its inputs
@@ -395,7 +431,7 @@ changes. Build products go to `build/`.
 
 Tools needed, all used where they are installed:
 - `signoff`, the sign-off command of this machine. Only its SIGNOFF PASS
-  counts as signed off. Runs 10 (release 1.0, two levels), 13 (release 1.1, three levels) and 19 (release 1.2, four levels, the 1 GHz grade among them) are signed off.
+  counts as signed off. Runs 10 (release 1.0, two levels), 13 (release 1.1, three levels) and 19 (release 1.2, four levels, the 1 GHz grade among them) are signed off, and so is release 1.3's grade alone (run 26), whose release run is still to come.
 - Yosys with `read_slang`, OpenROAD, KLayout, Verilator 5, Icarus Verilog,
   `jq`, `patch`, Python 3 and GNU make.
 - OpenROAD-flow-scripts' ASAP7 platform under `$FLOW_HOME`, read in place.
