@@ -328,4 +328,5 @@ P7           Open. ``make fast-clock-paths`` failed first on a path moved
 
 Every serious row of releases 1.0 to 1.2 (R1 to R5, R9, R10, G1 to G4)
 has its run passing, and so do release 1.3's serious rows (P1 to P4). The
-release run of G4 has not been repeated on release 1.3's flow.
+release run of G4 was repeated on release 1.3's flow (run 27,
+``runs/signoff_run27.rst``).

@@ -202,6 +202,6 @@ Not checked
 -----------
 
 - IR was read at sign-off only, on run 26, not after placement of run 20.
-- Run 26 is not yet the release run of review row G4: ``make release``
-  from a clean checkout beside the project's checkout has not been run on
-  this flow.
+- Run 26 was built in this release's working folder. The release run
+  from a clean checkout is run 27 (``signoff_run27.rst``), which rebuilt
+  run 26's grade database byte for byte.

@@ -71,6 +71,11 @@ Run RTL          Stage      WNS (ps)   TNS (ps)   Hold (ps)  Overflow DRC   Area
     ECO          ECO        +12.4      0          +5.5 FF    0        n/a   23,379     ``fast_recovery``
     NO_CULL      metal ECO  +12.4      0          +5.2 FF    0        n/a   23,379     ``fast_recovery``
 26  fast, scope  hold fix   +11.8      0          +7.2 FF    0        0     23,989     ``fast_recovery``
+27  44bca3e      hold fix   +12.3      0          +5.3 FF    0        0     23,375     ``signoff_run27``
+    spares
+    ECO          ECO        +12.4      0          +5.5 FF    0        0     23,379     ``signoff_run27``
+    NO_CULL      metal ECO  +12.4      0          +5.2 FF    0        0     23,379     ``signoff_run27``
+    fast, scope  hold fix   +11.8      0          +7.2 FF    0        0     23,989     ``signoff_run27``
 === ============ ========== ========== ========== ========== ======== ===== ========== ========================
 
 Runs 1 and 2 were made on working copies of the raster between the first
@@ -119,7 +124,10 @@ mean. Run 24 is the padding trial on that tree, dropped. Run 25 is the
 released levels rebuilt with this release's scripts, byte for byte run 19,
 so its rows repeat run 19's figures without a new sign-off. Run 26 is the
 grade with the scoped synthesis and the judged loop, signed off; its area
-is sign-off's cell area plus the macros.
+is sign-off's cell area plus the macros. Run 27 is ``make release`` of the
+four levels at commit 2b96491 on a fresh clone beside the project's
+checkout with an empty build folder; its databases are those of runs 25
+and 26, byte for byte (``signoff_run27.rst``).
 
 Runs 18 and 19 are ``make release`` of the four levels (commit 1d38f96)
 on fresh clones, each with an empty build folder; their databases are

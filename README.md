@@ -18,9 +18,12 @@ discard ones are `runs/hayange_dpp_routed.png` and
 north row, the depth macros in the south row, the logic band between them,
 and the 15 M7 bus stripes kept free.
 
-## Release 1.3, in progress (run 26): the grade's area and clock tree
+## Release 1.3 (runs 26 and 27): the grade's area and clock tree
 
-Release 1.2 stays the released version. Release 1.3 recovers the 1 GHz
+Release 1.3 is the flow of commit 2b96491, which run 27 built from a clean
+checkout beside the project's checkout and an empty build folder and
+signed off at all four levels in one uninterrupted `make release`
+(`runs/signoff_run27.rst`), with review row P7 open. Release 1.3 recovers the 1 GHz
 grade's area and balances its clock tree at the same function, period,
 outline, pins and strap centres (`doc/plan.rst`, section "Area recovery
 and clock tree"). Synthesis maps only the raster's edge setup, corner and
@@ -54,7 +57,7 @@ fast-pins fast-clock-paths fast-leaf-far`), recorded in
 | Cells synthesized, placed | | 57,877, 58,842 | 47,569, 47,494 |
 | SLVT share (own check) | at most 32% | 1.5% (873 cells) | 3.0% (1,437 cells) |
 | Own checks, `make handoff-fast`, `make fast-pins` | pass | pass | pass |
-| `make release` of the four levels from a clean checkout | SIGNOFF PASS at all four | run 19 | not yet run |
+| `make release` of the four levels from a clean checkout | SIGNOFF PASS at all four | run 19 | run 27: PASS at all four (29, 30, 30, 29 checks with `--release`), own checks, handoff 54 items each, pins and leaf check pass; clock paths open |
 
 The clock tree path target conflicts with the skew target as written: the
 skew fell because the latest registers came 64 ps earlier at SS, with the
@@ -259,6 +262,9 @@ Closed:
   the farthest register 40.3 µm from its leaf buffer, checked by the tree
   stage and by `make fast-leaf-far`; own checks, `make handoff-fast` and
   `make fast-pins` pass. Review rows P1 to P6 pass.
+- Release 1.3: run 27, one uninterrupted `make release` of the four
+  levels from a clean checkout of 2b96491 beside the project's checkout
+  and an empty build folder, exited 0 in 2 hours 0 minutes: SIGNOFF PASS at all four levels with the release bars (29, 30, 30 and 29 checks), the own checks, `make handoff` (54 items each), `make fast-pins` and `make fast-leaf-far` passing, and `make fast-clock-paths` open as listed. Its databases are run 19's and run 26's, byte for byte (`runs/signoff_run27.rst`).
 - The lever placements `make fast-lever-base` and `fast-lever-slvt` were
   rebuilt from an empty folder and gave runs 14a and 14b's class tables
   (run 21, `runs/fast_grade.rst`).
@@ -272,10 +278,6 @@ Open:
   run 13a stopped once at the metal stage on the make-rule fault that
   7b71392 fixes, and run 13b was stopped at the hold fix. Run 19 rebuilt
   1.1's three databases byte for byte at 1d38f96 in one run.
-- Release 1.3 is not released: `make release` of the four levels from a
-  clean checkout beside the project's checkout (review row G4 on this
-  flow) has not been run. Run 26 built the grade in this release's build
-  folder, and run 25 rebuilt the released levels there byte for byte.
 - The grade's clock tree paths in its views (review row P7): the maximum
   paths are 54.4 ps (SS) and 28.6 ps (FF) under release 1.2's, against
   20 ps, while the minimum paths and the mean clock arrival are within
@@ -386,7 +388,7 @@ three sign-off runs go at once and none beside routing or a hold fix.
 `make release` is `make signoff SIGNOFF_FLAGS=--release` followed by
 `make handoff fast-pins fast-clock-paths fast-leaf-far` (until commit
 1d38f96, `make handoff fast-pins`). From an empty build folder `make release` took
-2 hours 36 minutes on this machine in run 19 (15 cores, 47 GB; stage times and the
+2 hours 0 minutes in run 27 and 2 hours 36 minutes in run 19 (15 cores, 47 GB; stage times and the
 memory it used in `runs/signoff_run18.rst`). A plain `make signoff`
 reports one check more per level than a run with `SIGNOFF_FLAGS=--record`,
 because the record check then runs: run 13a (plain) gave 29, 30 and 30
@@ -431,7 +433,7 @@ changes. Build products go to `build/`.
 
 Tools needed, all used where they are installed:
 - `signoff`, the sign-off command of this machine. Only its SIGNOFF PASS
-  counts as signed off. Runs 10 (release 1.0, two levels), 13 (release 1.1, three levels) and 19 (release 1.2, four levels, the 1 GHz grade among them) are signed off, and so is release 1.3's grade alone (run 26), whose release run is still to come.
+  counts as signed off. Runs 10 (release 1.0, two levels), 13 (release 1.1, three levels) and 19 (release 1.2, four levels, the 1 GHz grade among them) and 27 (release 1.3) are signed off.
 - Yosys with `read_slang`, OpenROAD, KLayout, Verilator 5, Icarus Verilog,
   `jq`, `patch`, Python 3 and GNU make.
 - OpenROAD-flow-scripts' ASAP7 platform under `$FLOW_HOME`, read in place.
