@@ -676,6 +676,126 @@ if {[info exists ::env(CLOCK_BALANCE)]} {
   source flow/clock_balance.tcl
 }
 
+# ROOT DELAY
+# A trial for review row P7 (CLOCK_ROOT_DELAY=DELAY:LOW:HIGH in ps at SS,
+# unset in every level): the balanced tree brought the latest registers
+# 64 ps earlier, so the timing model's max_clock_tree_path fell 54 ps under
+# release 1.2's. Once the tree is balanced, buffers between the clk port and
+# the root buffer make every register at least DELAY later, and the SRAM
+# buffers then move to earlier taps until every lead lies between LOW and
+# HIGH, so that the SRAM clock pins, which give min_clock_tree_path, move
+# less than the registers.
+if {[info exists ::env(CLOCK_ROOT_DELAY)]} {
+  lassign [split $::env(CLOCK_ROOT_DELAY) :] root_delay root_low root_high
+  set root_master [[ord::get_db] findMaster BUFx4f_ASAP7_75t_L]
+  set port_net [$block findNet clk]
+  set root_loads {}
+  foreach iterm [$port_net getITerms] {
+    if {[$iterm getIoType] eq "INPUT"} {
+      lappend root_loads $iterm
+    }
+  }
+  if {[llength $root_loads] != 1} {
+    error "clk drives [llength $root_loads] pins, not the root buffer alone"
+  }
+  lassign [[lindex $root_loads 0] getInst] root
+  lassign [$root getLocation] root_x root_y
+  estimate_parasitics -placement
+  lassign [register_mean] mean first last
+  set start_mean $mean
+  set start_skew [expr {$last - $first}]
+  set index 0
+  while {$mean - $start_mean < $root_delay} {
+    if {$index >= 8} {
+      error "8 root delay buffers give [format %.1f [expr {$mean - $start_mean}]] ps"
+    }
+    set buffer [odb::dbInst_create $block $root_master clock_root_delay_$index]
+    $buffer setLocation $root_x $root_y
+    $buffer setPlacementStatus PLACED
+    set net [odb::dbNet_create $block clock_root_delay_net_$index]
+    $net setSigType CLOCK
+    foreach iterm $root_loads {
+      $iterm disconnect
+      $iterm connect $net
+    }
+    [$buffer findITerm A] connect $port_net
+    [$buffer findITerm Y] connect $net
+    set root_loads [list [$buffer findITerm A]]
+    incr index
+    detailed_placement
+    estimate_parasitics -placement
+    lassign [register_mean] mean first last
+    puts [format "Root delay buffers %d: register mean %.1f ps, %.1f ps later, skew %.1f ps (%.1f before)" \
+      $index $mean [expr {$mean - $start_mean}] [expr {$last - $first}] $start_skew]
+  }
+
+  # The taps again, with their new arrivals, and each SRAM buffer's pin.
+  set taps {}
+  set queue [list $port_net]
+  while {[llength $queue]} {
+    set net [lindex $queue 0]
+    set queue [lrange $queue 1 end]
+    foreach iterm [$net getITerms] {
+      if {[$iterm getIoType] ne "INPUT"} continue
+      set inst [$iterm getInst]
+      if {![string match BUF* [[$inst getMaster] getName]]} continue
+      if {[string match sram_clock_buffer_* [$inst getName]]} continue
+      set output [[$inst findITerm Y] getNet]
+      if {$output eq "NULL"} continue
+      lassign [$inst getLocation] x y
+      lappend taps [list $output $x $y [get_property [get_pins [$inst getName]/Y] arrival_max_rise]]
+      lappend queue $output
+    }
+  }
+  set retap {}
+  foreach entry $sram_buffers {
+    lassign $entry buffer tap pin
+    set tap [tap_entry [[$buffer findITerm A] getNet]]
+    lappend retap [list $buffer $tap $pin]
+  }
+  set used [dict create]
+  for {set round 0} {$round < 80} {incr round} {
+    estimate_parasitics -placement
+    set mean [lindex [register_mean] 0]
+    set worst -1
+    set worst_miss 0
+    for {set index 0} {$index < [llength $retap]} {incr index} {
+      set pin [lindex $retap $index 2]
+      set pin_lead [expr {$mean - [get_property [get_pins $pin] arrival_max_rise]}]
+      set miss [expr {max($root_low - $pin_lead, $pin_lead - $root_high)}]
+      if {$miss > $worst_miss} {
+        set worst $index
+        set worst_miss $miss
+        set worst_lead $pin_lead
+      }
+    }
+    if {$worst < 0} break
+    lassign [lindex $retap $worst] buffer tap pin
+    dict lappend used $buffer [lindex $tap 0]
+    lassign [$buffer getLocation] x y
+    set goal [expr {($root_low + $root_high) / 2.0}]
+    set tap [nearest_tap $taps [expr {[get_property [get_pins [$buffer getName]/A] arrival_max_rise] - ($goal - $worst_lead)}] $x $y [dict get $used $buffer]]
+    if {$tap eq ""} {
+      error "no tap left for $pin"
+    }
+    puts [format "Root delay SRAM round %d: lead %.1f ps at %s, new tap with arrival %.1f ps" $round $worst_lead $pin [lindex $tap 3]]
+    set input [$buffer findITerm A]
+    $input disconnect
+    $input connect [lindex $tap 0]
+    lset retap $worst 1 $tap
+  }
+  if {$worst >= 0} {
+    error "SRAM clock leads still outside $root_low to $root_high ps after $round rounds of the root delay"
+  }
+  lassign [register_mean] mean first last
+  puts [format "Register clock arrival with the root delay: mean %.1f ps, %.1f to %.1f ps, skew %.1f ps" \
+    $mean $first $last [expr {$last - $first}]]
+  foreach entry $retap {
+    puts [format "SRAM clock lead with the root delay: %6.1f ps  %s" \
+      [expr {$mean - [get_property [get_pins [lindex $entry 2]] arrival_max_rise]}] [lindex $entry 2]]
+  }
+}
+
 # CONSTRAINTS
 # Read again with the tree built, so that clocks are propagated and the
 # port budgets count from the new register mean.

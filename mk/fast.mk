@@ -42,6 +42,9 @@ FAST_SIGNOFF_DIR := build/signoff/hayange_dpp_fast
 #                       TARGET:LOW:HIGH (tree)
 #   BALANCE_FINE        rounds of the loop's fine step, which also turns on
 #                       its move judging and stray register moves (tree)
+# Not set here: CLOCK_ROOT_DELAY=DELAY:LOW:HIGH, the trial root delay after
+# balancing with the SRAMs re-tapped to leads of LOW to HIGH ps at SS, for
+# review row P7 (tree; runs/clock_paths_p7.rst).
 FAST_PERIOD := 1000
 FAST_AREA_SCOPE := u_raster.setup_,u_raster.corner_,u_raster.gen_edge
 FAST_VARS := DPP_PERIOD=$(FAST_PERIOD) ABC_AREA_SCOPE=$(FAST_AREA_SCOPE) PIN_FILE=flow/pins_1_1.tcl \
