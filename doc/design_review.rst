@@ -318,12 +318,21 @@ P5           Pass. ``make fast-leaf-far`` passes on run 26's tree (40.3 µm)
 P6           Pass. No RVT lever was tried. SLVT back to LVT was tried and
              dropped (``runs/area_repair.rst``), and the cells' leakage is
              0.09 mW at the typical corner (run 26).
-P7           Open. ``make fast-clock-paths`` failed first on a path moved
-             21 ps, as it must, and then on run 26's views: the minimum
-             paths are within 4.1 ps of release 1.2's, the maximum paths
-             54.4 ps (SS) and 28.6 ps (FF) under them, because the latest
-             registers came 64 ps earlier. Listed in ``signoff/pending``
-             as a conflict with the skew target.
+P7           Open after three attempts (``runs/clock_paths_p7.rst``).
+             ``make fast-clock-paths`` failed first on a path moved 21 ps,
+             as it must, and then on run 26's views: the minimum paths are
+             within 4.1 ps of release 1.2's, the maximum paths 54.4 ps (SS)
+             and 28.6 ps (FF) under them. The views' maximum path is the
+             latest register and the minimum path the earliest SRAM clock
+             pin, not the register mean that the row's reason names, and a
+             top built with OpenROAD balances to the maximum path
+             (``scripts/top_balance.tcl``). A root delay with larger SRAM
+             leads (attempt 3b, not released) brought the maximum paths
+             within 3.7 ps and left the minimum paths at SS 33.7 ps over,
+             with the register mean 50.8 ps later, the port arcs up to
+             106 ps later and 5.5 ps left on ``rst_n``. Listed in
+             ``signoff/pending`` as a conflict with the skew target, for
+             the plan to say which figure a top balances to.
 ============ ================================================================
 
 Every serious row of releases 1.0 to 1.2 (R1 to R5, R9, R10, G1 to G4)

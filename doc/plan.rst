@@ -628,3 +628,19 @@ rehanging the lone registers gave 57.3 ps at SS on the stage's estimate
 with the least FF lead at 64.7 ps. Padding every early leaf up to the
 latest with buffers was tried as well and dropped: 666 buffers (about
 194 µm²) left 121 ps on the estimate.
+
+The clock tree paths on the timing model's ``clk`` pin are not the register
+mean that review row P7 names: ``write_timing_model`` gives the latest
+register as the maximum path and the earliest SRAM clock pin as the minimum
+path, and a top built with OpenROAD balances its flops to the maximum path
+(``scripts/clock_pins.tcl``, ``scripts/top_balance.tcl``). The balanced
+tree keeps the mean and the minimum paths within 4.1 ps of release 1.2's
+and brings the maximum paths 54.4 ps (SS) and 28.6 ps (FF) earlier, since
+its skew fell on the late side. The maximum paths come back only when every
+register is later: a root delay after balancing, with the SRAMs re-tapped
+to a larger lead (``CLOCK_ROOT_DELAY``, attempt 3b), held them within
+3.7 ps and signed off, but moved the mean and the port arcs about 50 ps
+later, took the ``rst_n`` bound from 54.4 to 5.5 ps and left the minimum
+paths at SS 33.7 ps over. We keep the balanced tree, whose port arcs move
+least for a top that keeps its own tree, and leave P7 open for a decision
+on which figure a top balances to (``runs/clock_paths_p7.rst``).

@@ -76,6 +76,9 @@ Run RTL          Stage      WNS (ps)   TNS (ps)   Hold (ps)  Overflow DRC   Area
     ECO          ECO        +12.4      0          +5.5 FF    0        0     23,379     ``signoff_run27``
     NO_CULL      metal ECO  +12.4      0          +5.2 FF    0        0     23,379     ``signoff_run27``
     fast, scope  hold fix   +11.8      0          +7.2 FF    0        0     23,989     ``signoff_run27``
+28  fast, scope  tree       n/a        n/a        n/a        n/a      n/a   n/a        ``clock_paths_p7``
+29  fast, scope  tree       n/a        n/a        n/a        n/a      n/a   n/a        ``clock_paths_p7``
+30  fast, scope  hold fix   +5.4       0          +7.8 FF    0        0     24,012     ``clock_paths_p7``
 === ============ ========== ========== ========== ========== ======== ===== ========== ========================
 
 Runs 1 and 2 were made on working copies of the raster between the first
@@ -128,6 +131,13 @@ is sign-off's cell area plus the macros. Run 27 is ``make release`` of the
 four levels at commit 2b96491 on a fresh clone beside the project's
 checkout with an empty build folder; its databases are those of runs 25
 and 26, byte for byte (``signoff_run27.rst``).
+
+Runs 28 to 30 are the trials for review row P7 on the grade, none of them
+released (``clock_paths_p7.rst``): run 28 is attempt 2 (root delay before
+balancing), whose tree stage stopped; run 29 is attempt 3 (root delay after
+balancing, SRAMs re-tapped to 148 to 180 ps), whose tree stage stopped;
+run 30 is attempt 3b (window 140 to 185 ps), signed off in a plain run
+(28 checks, ``lock`` not applicable in the trial worktree).
 
 Runs 18 and 19 are ``make release`` of the four levels (commit 1d38f96)
 on fresh clones, each with an empty build folder; their databases are

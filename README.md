@@ -49,7 +49,7 @@ fast-pins fast-clock-paths fast-leaf-far`), recorded in
 | Register skew at SS (FF), own check, spares counted | at most 70 ps | 129.0 ps (80.8 ps) | 61.3 ps (40.7 ps) |
 | Least SRAM clock lead at FF, own check | at least 55 ps | 50.5 ps | 63.3 ps |
 | Farthest register from its leaf buffer | at most 50 µm | 50.7 µm (tree estimate) | 40.3 µm, `make fast-leaf-far` passes |
-| Clock tree paths of the views, SS and FF | within 20 ps of 1.2's | reference | min within 4.1 ps; max 54.4 ps (SS) and 28.6 ps (FF) under, open in `signoff/pending` |
+| Clock tree paths of the views, SS and FF | within 20 ps of 1.2's | reference | min within 4.1 ps; max 54.4 ps (SS) and 28.6 ps (FF) under, open in `signoff/pending` after three attempts (`runs/clock_paths_p7.rst`) |
 | Setup at SS, func (shift) | at least 0 at 1000 ps | +25.3 ps (+53.5 ps) | +11.8 ps (+54.4 ps) |
 | Hold at SS, TT, FF | at least 0 | +12.9, +12.6, +6.2 ps | +8.2, +9.8, +7.2 ps |
 | Static IR drop, worst rail | at most 3% | 2.78% (VSS, 19.5 mV) | 2.78% (VSS, 19.4 mV) |
@@ -62,8 +62,17 @@ fast-pins fast-clock-paths fast-leaf-far`), recorded in
 The clock tree path target conflicts with the skew target as written: the
 skew fell because the latest registers came 64 ps earlier at SS, with the
 earliest register and the mean clock arrival within 4 ps of release 1.2's,
-and the timing model's maximum path follows the latest registers
-(`runs/fast_recovery.rst`). The three released levels' databases, rebuilt
+and the timing model's maximum path is the latest register and its minimum
+path the earliest SRAM clock pin (`scripts/clock_pins.tcl`). A top built
+with OpenROAD balances its flops to the maximum path
+(`scripts/top_balance.tcl`). Three attempts to bring it back are recorded
+in `runs/clock_paths_p7.rst` (runs 28 to 30, none released): a root delay
+with larger SRAM leads (attempt 3b, `CLOCK_ROOT_DELAY`, unset in every
+level) brought the maximum paths within 3.7 ps and signed off, but left
+the minimum paths at SS 33.7 ps over, moved the register mean 50.8 ps and
+the port arcs up to 106 ps later, and left 5.5 ps on the `rst_n` bound, so
+release 1.3 keeps run 26's tree and the plan has to say which figure a
+top balances to. The three released levels' databases, rebuilt
 with the shared scripts of this release (run 25), are run 19's byte for
 byte (`runs/fast_recovery.rst`). Release 1.2's grade is built from its own
 commit: `git worktree add ../hayange-1.2 1d38f96`, then `make fast` (or
@@ -282,7 +291,10 @@ Open:
   paths are 54.4 ps (SS) and 28.6 ps (FF) under release 1.2's, against
   20 ps, while the minimum paths and the mean clock arrival are within
   4.1 ps. The latest registers came earlier to cut the skew, so this target
-  and the skew target conflict as written. Open in `signoff/pending`.
+  and the skew target conflict as written. Open in `signoff/pending` after
+  three attempts (`runs/clock_paths_p7.rst`); the best trial (attempt 3b)
+  meets six of the eight figures at the cost of the register mean, the
+  port arcs and the `rst_n` margin, and is not released.
 - The grade's setup slack at SS fell from +25.3 to +11.8 ps: the balanced
   tree no longer holds the `bin_step` group ahead of the mean, and that
   group launches the worst path (`runs/paths_fast_run26.rst`). Its power is
@@ -454,7 +466,7 @@ Tools needed, all used where they are installed:
 | `constraints/` | SDC for `func`, `shift`, and the flow's optimisation |
 | `flow/` | Yosys and OpenROAD scripts, one per stage, the ECO and the hand-off views |
 | `mk/` | make rules of the ECO, the metal ECO, the 1 GHz grade (`mk/fast.mk`), the benches outside sign-off and the hand-off |
-| `scripts/` | outline sizing, the held-net reroute, the project's own checks, the grade's path classes, clock groups, pin writer and LEF pin comparison, and the IR map |
+| `scripts/` | outline sizing, the held-net reroute, the project's own checks, the grade's path classes, clock groups, pin writer and LEF pin comparison, the IR map, and the clock-path reads of the views (clock pins, top balance, port arcs) |
 | `signoff/` | sign-off configurations of the four levels and their locked limits |
 | `doc/` | specification, plan, review table and integration notes |
 | `runs/` | table of runs, run records and the layout pictures |
