@@ -128,9 +128,10 @@ committed code is attempt 3's.
        the estimate), then each SRAM buffer moved to an earlier tap until
        its lead lay in 148 to 180 ps (``CLOCK_ROOT_DELAY=40:148:180``)
      - the re-tap did not converge in 40 rounds: the taps near the macros
-       lie at 196, 226, 229, 251, 267 and 297 ps, 20 to 30 ps apart and
-       some far away, so moves overshot the 32 ps window (a score bank went
-       from 121 to 83 to 40 ps of lead). The stage stopped.
+       lie at 196, 226, 229, 251, 267, 289 and 297 ps, 20 to 30 ps apart
+       and some far away, so moves overshot the 32 ps window (a score
+       bank's lead went 121, 83, 102 and 40 ps in four rounds). The stage
+       stopped.
    * - 3b, wider window
      - as 3 with a window of 140 to 185 ps and 80 rounds
        (``CLOCK_ROOT_DELAY=40:140:185``)
@@ -191,8 +192,8 @@ views gave it, to 1.3 ps. The price is the register mean, 49.6 ps later at
 SS and 27.9 ps at FF, which moves every port arc of the views by about as
 much: against release 1.2, clock to output on ``verdict_valid`` is
 105.9 ps later at SS (64.0 ps in run 26), on ``tiler_ready`` 70.8 ps
-(9.0 ps), input setup on ``verdict_ready`` 59.4 ps earlier (8.6 ps) and
-input hold on ``tiler_valid`` 85.5 ps later (28.5 ps). The ``rst_n`` bound
+(9.0 ps), the setup value on ``verdict_ready`` 59.4 ps lower (8.6 ps) and
+the hold value on ``tiler_valid`` 85.5 ps higher (28.5 ps). The ``rst_n`` bound
 loses the delay one for one (its 500 ps holds the reference register's
 whole clock latency), the SRAM leads grow by about 20 ps, and the worst
 setup path loses 6.4 ps. The two minimum paths at SS still miss: the

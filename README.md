@@ -32,7 +32,11 @@ script (`ABC_AREA_SCOPE`, `runs/synth_lever.rst`). The tree stage balances
 every clock gate, group and leaf and the SRAM leads in one loop after the
 SRAM buffers are hung (`flow/clock_balance.tcl`,
 `runs/clock_tree_fast.rst`) and checks every register against 50 µm from
-its leaf buffer. Repair for area after the tree and after routing gave
+its leaf buffer. Commits after 2b96491 add the tree stage's
+`CLOCK_ROOT_DELAY` trial (review row P7), unset in every level; with it
+unset, the tree stage of commit e8dab61 gave `5_cts.odb` byte for byte
+run 27's at `hayange_dpp` and at the grade, the two levels that build a
+tree, so the four databases do not move (`runs/clock_paths_p7.rst`). Repair for area after the tree and after routing gave
 back almost nothing and is not used (`runs/area_repair.rst`). Run 26 is
 the flow of commit 411dff0 (`make fast`, then the grade's sign-off run with
 `--record` and with `--release`, the own checks, `make handoff-fast
