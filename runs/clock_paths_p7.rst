@@ -94,6 +94,10 @@ register-to-SRAM setup path (``u_rank.gen_bank[1].u_score_rf.u_macro/
 wdata_in[30]``) has 44.4 ps of slack in run 26, which every ps of extra
 lead takes.
 
+Attempt 1 is release 1.3's own tree, balanced about the mean. Attempts 2
+and 3 are aimed at the maximum path by two methods, and 3b is method 3
+with a wider window.
+
 Each trial set the variables below in the grade's ``FAST_VARS`` in a
 worktree of its own with a copy of run 27's grade folder, so that only the
 tree stage and those after it ran (``CLOCK_ROOT_DELAY`` in
