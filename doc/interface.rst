@@ -30,6 +30,8 @@ Port              Dir Width Edge  Description
 ``scan_out``      out 8     south One output per scan chain
 ================= === ===== ===== ====================================================
 
+``clk`` may stop, high or low, for any time, and the block keeps its state.
+
 Both streams use valid/ready. A transfer happens at a rising edge at which
 valid and ready are both high. ``tiler_ready`` and ``verdict_valid`` are
 registered and do not depend combinationally on any input. The sender may
@@ -69,6 +71,7 @@ Configuration packets
 
 A word with CONFIG high is a configuration packet. Bits 3:0 hold the opcode.
 All bits of 168:0 not listed below are reserved, written as zero and ignored.
+Bits 175:170 of a packet are ignored.
 
 ======= ============= ============================================================
 Opcode  Name          Fields
@@ -85,10 +88,14 @@ A BUILD_BEGIN whose bin count is 0 or above 512, or whose W is 0 or above 32,
 is ignored like an unknown opcode.
 
 ``tiler_ready`` falls in the cycle after any packet is accepted and stays low
-until the packet has taken effect. No word is accepted behind a packet that
-has not taken effect. A packet takes effect once every word accepted ahead of
-it has left the pipeline, including its trailing score-bank and occluder
-writes and the computation of its verdict. Verdicts already computed may still
+until the packet has taken effect. The next word can be taken at the fourth
+edge after a packet's accept when no pair is ahead of it in the pipeline, and
+by the eighth behind pairs. CLEAR and the raster pass add their own length to
+this, and in TEST the count of outstanding pairs can hold ``tiler_ready`` low
+longer. No word is accepted behind a packet that has not taken effect. A
+packet takes effect once every word accepted ahead of it has left the
+pipeline, including its trailing score-bank and occluder writes and the
+computation of its verdict. Verdicts already computed may still
 wait in the verdict FIFO at that point. They are delivered in order whatever
 the pass.
 
@@ -112,7 +119,8 @@ CLEAR and RASTER hold ``tiler_ready`` low for their whole length, so no packet
 takes effect in them.
 
 BUILD_BEGIN stores the bin count, W and the phase, clears the map-valid flag,
-and writes zeros to every score word (128 cycles). It then enters BUILD.
+and writes zeros to every score word in 128 cycles on top of the packet's own
+hold. It then enters BUILD.
 
 In BUILD, a pair with DEPTH_WRITE set, DISCARD clear and a bin below the bin
 count is scored and offered to its bin's ranked list. Every other pair is
@@ -127,8 +135,8 @@ count, including those with DISCARD set.
 
 BUILD_END runs the raster pass over bins 0 to count - 1 and then enters IDLE.
 The raster pass takes 64 / ``RASTER_WIDTH`` cycles per bin plus a latency of
-at most 16 cycles. It ends when the last depth word has been written, and only
-then is map-valid set.
+at most 16 cycles, on top of the packet's own hold. It ends when the last
+depth word has been written, and only then is map-valid set.
 
 In TEST, every pair is accepted, tested and answered by exactly one verdict,
 in stream order. In IDLE, pairs are accepted and dropped without a verdict.
@@ -147,9 +155,11 @@ bin covers 64 x 64 pixels from its origin.
 
 The tiler numbers bins by this formula, so a row whose last global column lies
 off the panel leaves its last local index unused. The bin count is W times the
-number of local rows. A 1080 x 2400 panel has 17 global bins per row and 38
-rows, so W = 9 and the count is 342. Local bins 17, 35, and so on to 341 lie
-off the panel in the rows that start on an odd column and are never sent.
+number of local rows for a whole panel. The block takes any count from 1 to
+512, a multiple of W or not. A 1080 x 2400 panel has 17 global bins per row
+and 38 rows, so W = 9 and the count is 342. Local bins 17, 35, and so on to
+341 lie off the panel in the rows that start on an odd column and are never
+sent.
 
 A bin is divided into 16 blocks of 16 x 16 pixels. Block (bx, by) covers
 pixels ``[x0 + 16 bx, x0 + 16 bx + 16)`` by ``[y0 + 16 by, y0 + 16 by + 16)``,
@@ -226,7 +236,9 @@ Bits    Field
 Without backpressure, the verdict of a pair accepted at edge ``n`` is first
 presented at edge ``n + 5``, that is, ``verdict_valid`` is high with the
 verdict from edge ``n + 4`` onwards and the verdict can be taken at edge
-``n + 5``. The bound is 7 cycles.
+``n + 5``. The bound is 7 cycles. Under backpressure a verdict is presented
+from the edge at which the one ahead is taken, or from edge ``n + 4`` if that
+is later.
 
 Flow control
 ------------
@@ -265,8 +277,9 @@ Packet behind pairs in flight           Takes effect after they have left the
 Verdict backpressure against new pairs  ``tiler_ready`` falls when seven accepted
                                         pairs would lack a taken verdict.
 Reset in mid-transfer                   No transfer completes while the block is
-                                        in reset. Words accepted before reset
-                                        are lost and get no verdict.
+                                        in reset. Words accepted up to and
+                                        including the edge at which it enters
+                                        reset are lost and get no verdict.
 ======================================= ===========================================
 
 Reset
@@ -283,8 +296,17 @@ edge after the pin rises. While the synchronized reset is active:
   count of outstanding pairs are emptied, and every pipeline stage is made
   empty.
 
+A transfer at the edge at which the block enters reset still completes. A word
+taken there is lost with the others, and a verdict taken there is delivered.
+
+From power-up, ``tiler_ready`` and ``verdict_valid`` are undefined until the
+block first enters reset. The tiler and the writer must hold ``tiler_valid``
+and ``verdict_ready`` low up to and including the second edge with ``rst_n``
+low.
+
 ``rst_n`` must stay low for at least 4 rising edges of ``clk``. This covers
 the two synchronizer stages, the clock-gate latch and one clearing edge.
+There is no minimum time between two resets.
 ``tiler_ready`` rises no later than the second edge after the block leaves
 reset, and a word offered in the first cycle after that is taken normally.
 The score banks, occluder records and block depths are not cleared by reset.

@@ -1,8 +1,8 @@
 diff --git a/doc/interface.rst b/doc/interface.rst
-index 52f5d69..4f5e879 100644
+index 0a64df2..da98145 100644
 --- a/doc/interface.rst
 +++ b/doc/interface.rst
-@@ -76,7 +76,7 @@ Opcode  Name          Fields
+@@ -79,7 +79,7 @@ Opcode  Name          Fields
  1       BUILD_BEGIN   bin count in bits 13:4 (1 to 512), local bins per row W in
                        bits 19:14 (1 to 32), checkerboard phase in bit 20
  2       BUILD_END     none
@@ -11,7 +11,7 @@ index 52f5d69..4f5e879 100644
  4       TEST_END      none
  others  unknown       none; the packet is ignored
  ======= ============= ============================================================
-@@ -137,6 +137,18 @@ The map-valid flag is cleared by reset and by BUILD_BEGIN and set at the end
+@@ -145,6 +145,18 @@ The map-valid flag is cleared by reset and by BUILD_BEGIN and set at the end
  of the raster pass. A TEST_BEGIN after a BUILD without its BUILD_END therefore
  tests against no map, and nothing is culled.
  
@@ -30,7 +30,7 @@ index 52f5d69..4f5e879 100644
  Bin geometry
  ------------
  
-@@ -207,7 +219,7 @@ is the bin's global column. The pair is culled exactly when all of the
+@@ -217,7 +229,7 @@ is the bin's global column. The pair is culled exactly when all of the
  following hold:
  
  * DEPTH_TEST is set;
@@ -40,7 +40,7 @@ index 52f5d69..4f5e879 100644
  * its bounding box touches at least one block of the bin;
  * ``znear`` is strictly greater than the stored depth of every touched block.
 diff --git a/doc/plan.rst b/doc/plan.rst
-index c9250ff..f1aca3e 100644
+index 6fa728a..839ab70 100644
 --- a/doc/plan.rst
 +++ b/doc/plan.rst
 @@ -129,6 +129,14 @@ width 8) from start to its done pulse.
