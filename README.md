@@ -433,8 +433,14 @@ commit are missing there. Run on clones of the release commits, `signoff
 run ... --only lock` reported `1 of 6 locked files are missing or changed:
 signoff/hayange_dpp_fast.limits.toml` at release 1.1 (commit 318bcea) and
 2 of 6 (that file and `signoff/hayange_dpp_metal_eco.limits.toml`) at
-release 1.0 (commit 66734a1). Such a commit still rebuilds its own
-databases, with that one check failing.
+release 1.0 (commit 66734a1). The lock now holds seven files, and at
+release 1.3 (commit 2b96491) the same run reported `1 of 7 locked files are
+missing or changed: signoff/hayange_dpp_square.limits.toml`. Such a commit
+still rebuilds its own databases, with that one check failing.
+
+`signoff/hayange_dpp_square.limits.toml` holds the locked limits of a
+square derivative. It is copied from the lock so that the lock check
+passes, and no level of this project uses it yet.
 
 Single stages are `make synth`, `floorplan`, `pdn`, `place`, `scan`, `cts`,
 `route`, `fix`, `gds`, `eco`, `metal`, `fast`, `handoff`, and the checks
